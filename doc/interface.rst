@@ -230,9 +230,10 @@ ctrl block
      - W
      - 0
      - Write 1 to bit 0 to reset the rx domain, bit 1 the tx domain, bit 2
-       the ctrl domain. Each reset is held for 16 ctrl_clk cycles and then
-       released through the synchronizer of its domain. Reads return 0.
-       Other bits must be 0.
+       the ctrl domain. A tx or ctrl reset starts after the links have
+       drained for 16 ctrl_clk cycles (320 ns). Each reset is held for 16
+       ctrl_clk cycles and then released through the synchronizer of its
+       domain. Reads return 0. Other bits must be 0.
    * - 0x0011
      - SLOT_NUMBER
      - RW
@@ -440,9 +441,11 @@ Where requests meet
   When bit 2 is set, the ctrl reset restarts the sequencer, which resets the
   rx and tx domains as well, so bits 0 and 1 add nothing.
 * The write that requests a ctrl soft reset is answered without error before
-  the reset starts. Any access that starts during the reset waits for it, as
-  above.
+  the reset starts. Any access that starts during the drain or the reset
+  waits for it, as above.
 * A soft reset of a domain while an access to it is waiting holds the access.
+  An access to the tx block that starts while the links drain for a tx
+  reset waits in the same way.
   An access already inside the domain when its reset is asserted is cleared
   with the domain and answered with ``bus_error`` at cycle 256. A write that
   was executed just before the reset took effect is lost with the reset.
@@ -672,9 +675,10 @@ The sequencer runs on ctrl_clk. Its state is in STATUS bits 20:16.
    * - 11
      - RUN
      - Busy released. A monitor alarm returns to TX_START, and a PLL_TX
-       unlock that lasts 32 cycles (640 ns) returns to PLL_RESET. A lost
-       recovered clock unlocks PLL_TX first but is detected within this
-       time, so it enters HOLD_ENTER with the PLL_TX phase and the park kept.
+       unlock that lasts 32 cycles (640 ns) returns to PLL_RESET, each
+       through DRAIN. A lost recovered clock unlocks PLL_TX first but is
+       detected within this time, so it enters HOLD_ENTER through DRAIN
+       with the PLL_TX phase and the park kept.
      -
    * - 12
      - HOLD_ENTER
@@ -702,9 +706,17 @@ The sequencer runs on ctrl_clk. Its state is in STATUS bits 20:16.
      - Stop the links, switch PLL_TX back, wait for lock, then RX_START and
        the whole calibration. Busy is released in RUN.
      - lock time + 20.5 us
+   * - 18
+     - DRAIN
+     - Start no new frame on the links and the upstream pair, so the frames
+       in flight leave whole, then hold the tx domain and its I/O cells in
+       reset, stop tx_eclk and go on to HOLD_ENTER, PLL_RESET, TX_START or
+       RETURN. The rx domain is already held in reset on the way to
+       holdover.
+     - 320 ns
 
 Loss of the recovered clock is checked in every state from PLL_RESET to RUN
-and in RETURN. The detector counts rx_clk in Gray code into the ctrl domain.
+and in RETURN. A loss in any of them goes through DRAIN to HOLD_ENTER. The detector counts rx_clk in Gray code into the ctrl domain.
 Four ctrl_clk cycles without a change mean a loss, which is seen within 8
 cycles (160 ns) of the last rx_clk edge. A window of 1,024 ctrl_clk cycles is
 good when it counts 2,461 to 2,464 rx_clk cycles. One count is 406 ppm, so
@@ -862,6 +874,11 @@ Clock crossings
      - rx_clk, tx_clk
      - asynchronous assert, two-flop release
      - 2 cycles
+   * - Link drain request
+     - ctrl_clk
+     - tx_clk
+     - two flops, reset to drained by the tx reset
+     - 2 cycles, held 16 ctrl_clk cycles before any stop
    * - ``bc_clk`` sample
      - bc_clk
      - tx_clk

@@ -446,6 +446,15 @@ eth       The MAC, the register-protocol engine and the reply cache clear.
           execute once at the front-end (see `Register protocol`_).
 ========= =====================================================================
 
+A tx or ctrl reset, and every stop of the links by the sequencer, is preceded
+by a drain of 320 ns. In it no new frame starts on any front-end link or on the
+upstream pair, so the frames in flight leave whole and the lines then stay low
+until the links run again. A front-end therefore never sees a frame cut in the
+middle, which it could otherwise correct into a valid frame with a false
+trigger. Codes whose BX falls in the drain or the reset are neither accepted
+nor counted as rejected. Only ``reset_n`` and a loss of PLL_LOCAL lock stop the
+links at once.
+
 No port accepts a transfer while the logic behind it is in reset. A register
 access to a domain in reset, or whose clock is absent, ends with an error
 response after 256 ctrl_clk cycles, and a timed-out access is dropped and
@@ -461,8 +470,8 @@ window is good within 500 ppm). On a loss the sequencer:
 
 #. holds the rx domain in reset, so the crossing stops writing and every link
    sends frames with no trigger index, and asserts busy;
-#. switches the DCSC to hold_clk in its non-glitchless mode and waits for PLL_TX
-   lock, while the links stop;
+#. drains the links, then switches the DCSC to hold_clk in its non-glitchless
+   mode and waits for PLL_TX lock, while the links stop;
 #. restarts the tx dividers and repeats the tx calibration, then lets the links
    run with a free-running bunch counter, timing messages and no triggers.
 

@@ -16,6 +16,7 @@ module regbank
   output logic        bus_error,
 
   output logic        ctrl_soft_reset,
+  output logic        ctrl_drain,
   output logic        rx_soft_reset,
   output logic        tx_soft_reset,
   output logic [3:0]  slot_number,
@@ -90,13 +91,15 @@ module regbank
   logic         answer_error;
   logic         soft_request;
   logic [4:0]   soft_timer;
+  logic [4:0]   drain_timer;
+  logic         ctrl_pending;
 
   always_comb begin
     available = 1'b0;
     case (active)
-      TARGET_CTRL:              available = !ctrl_rst;
-      TARGET_RX:                available = rx_available && !rx_ack;
-      TARGET_TX, TARGET_LINKS:  available = tx_available && !tx_ack;
+      TARGET_CTRL:              available = !ctrl_rst && !ctrl_pending;
+      TARGET_RX:                available = rx_available && !rx_ack && !ctrl_pending;
+      TARGET_TX, TARGET_LINKS:  available = tx_available && !tx_ack && !ctrl_pending;
       default:                  available = 1'b0;
     endcase
   end
@@ -202,18 +205,30 @@ module regbank
       endcase
     end
 
-  // ctrl soft reset, stretched from the register write
+  // ctrl soft reset, stretched from the register write. The links drain
+  // first, and accesses that start meanwhile wait for the reset.
   always_ff @(posedge ctrl_clk or posedge ctrl_hard_rst)
     if (ctrl_hard_rst) begin
+      drain_timer     <= '0;
       soft_timer      <= '0;
       ctrl_soft_reset <= 1'b0;
+      ctrl_drain      <= 1'b0;
     end else begin
-      if (soft_request)
+      if (soft_request && drain_timer == 0 && soft_timer == 0)
+        drain_timer <= 5'(DRAIN_CYCLES);
+      else if (drain_timer != 0)
+        drain_timer <= drain_timer - 1'b1;
+
+      if (drain_timer == 5'd1)
         soft_timer <= 5'(SOFT_RESET_CYCLES);
       else if (soft_timer != 0)
         soft_timer <= soft_timer - 1'b1;
-      ctrl_soft_reset <= soft_request || soft_timer != 0;
+
+      ctrl_soft_reset <= drain_timer == 5'd1 || soft_timer != 0;
+      ctrl_drain      <= soft_request || drain_timer != 0 || soft_timer != 0;
     end
+
+  assign ctrl_pending = soft_request || drain_timer != 0;
 
   // ctrl registers
   logic [$clog2(CTRL_STATUS_WORDS)-1:0] status_index;

@@ -39,6 +39,7 @@ module sequencer
   output logic        calibrated,
   output logic        holdover,
   output logic        links_enable,
+  output logic        links_drain,
 
   output logic        tx_locked,
   output logic        hold_locked,
@@ -155,10 +156,11 @@ module sequencer
   typedef enum logic [4:0] {
     S_RESET, S_START, S_PLL_RESET, S_PLL_WAIT, S_RX_START, S_TX_START, S_RX_WAIT,
     S_CAL, S_TX_RELEASE, S_LOCK_WAIT, S_BC, S_RUN, S_HOLD_ENTER, S_HOLD_LOCK,
-    S_HOLD_TX, S_HOLD_BC, S_HOLDOVER, S_RETURN
+    S_HOLD_TX, S_HOLD_BC, S_HOLDOVER, S_RETURN, S_DRAIN
   } state_t;
 
   state_t      state;
+  state_t      drain_next;
   logic [21:0] timer;
   logic [2:0]  step;
   logic        lock_stable;
@@ -169,6 +171,8 @@ module sequencer
   logic        tx_hold;
   logic [4:0]  rx_soft_timer;
   logic [4:0]  tx_soft_timer;
+  logic [4:0]  tx_drain_timer;
+  logic        tx_soft_start;
   logic [3:0]  rx_free_count;
   logic [3:0]  tx_free_count;
   logic        tx_for_holdover;
@@ -176,7 +180,7 @@ module sequencer
 
   assign state_code   = state;
   assign loss_checked = !(state inside {S_RESET, S_START, S_HOLD_ENTER, S_HOLD_LOCK, S_HOLD_TX,
-                                        S_HOLD_BC, S_HOLDOVER}) &&
+                                        S_HOLD_BC, S_HOLDOVER, S_DRAIN}) &&
                         !(state == S_TX_START && tx_for_holdover);
 
   // Tell the detector while the sequencer stops rx_clk itself
@@ -212,6 +216,7 @@ module sequencer
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) begin
       state          <= S_RESET;
+      drain_next     <= S_RESET;
       timer          <= '0;
       step           <= '0;
       rx_stop        <= 1'b0;
@@ -244,20 +249,19 @@ module sequencer
       if (cal_done && cal_count != '1)
         cal_count <= cal_count + 1'b1;
 
-      // Enter holdover from any state that relies on the recovered clock
+      // Enter holdover from any state that relies on the recovered clock.
+      // PLL_TX free-runs without its reference, so the links can still be
+      // drained before they stop.
       if (rx_lost && loss_checked) begin
         rx_hold        <= 1'b1;
-        tx_hold        <= 1'b1;
-        tx_io_reset    <= 1'b1;
-        tx_stop        <= 1'b1;
-        links_enable   <= 1'b0;
         calibrated     <= 1'b0;
         holdover       <= 1'b1;
         tx_for_holdover <= 1'b0;
         timer          <= '0;
         if (holdover_count != '1)
           holdover_count <= holdover_count + 1'b1;
-        state          <= S_HOLD_ENTER;
+        drain_next     <= S_HOLD_ENTER;
+        state          <= S_DRAIN;
       end else begin
         case (state)
           S_RESET: begin
@@ -389,13 +393,15 @@ module sequencer
             calibrated <= 1'b1;
             holdover   <= 1'b0;
             if (lock_lost) begin
-              timer <= '0;
-              state <= S_PLL_RESET;
+              timer      <= '0;
+              drain_next <= S_PLL_RESET;
+              state      <= S_DRAIN;
             end else if (monitor_alarm) begin
               calibrated <= 1'b0;
               timer      <= '0;
               step       <= '0;
-              state      <= S_TX_START;
+              drain_next <= S_TX_START;
+              state      <= S_DRAIN;
             end
           end
 
@@ -454,13 +460,23 @@ module sequencer
 
           S_HOLDOVER:
             if (rx_present) begin
+              timer      <= '0;
+              drain_next <= S_RETURN;
+              state      <= S_DRAIN;
+            end
+
+          // Let the frames in flight leave before the links stop, since a
+          // front-end can correct a cut frame into a false trigger
+          S_DRAIN:
+            if (timer == 22'(DRAIN_CYCLES)) begin
               links_enable <= 1'b0;
               tx_hold      <= 1'b1;
               tx_io_reset  <= 1'b1;
               tx_stop      <= 1'b1;
-              ref_hold     <= 1'b0;
+              if (drain_next == S_RETURN)
+                ref_hold <= 1'b0;
               timer        <= '0;
-              state        <= S_RETURN;
+              state        <= drain_next;
             end
 
           default: state <= S_RESET;
@@ -468,17 +484,27 @@ module sequencer
       end
     end
 
-  // Soft resets stretch to a fixed width
+  // Soft resets stretch to a fixed width. A tx soft reset waits for the
+  // links to drain first.
+  assign tx_soft_start = tx_drain_timer == 5'd1;
+
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) begin
-      rx_soft_timer <= '0;
-      tx_soft_timer <= '0;
+      rx_soft_timer  <= '0;
+      tx_soft_timer  <= '0;
+      tx_drain_timer <= '0;
     end else begin
       if (rx_soft_reset)
         rx_soft_timer <= 5'(SOFT_RESET_CYCLES);
       else if (rx_soft_timer != 0)
         rx_soft_timer <= rx_soft_timer - 1'b1;
-      if (tx_soft_reset)
+
+      if (tx_soft_reset && tx_drain_timer == 0)
+        tx_drain_timer <= 5'(DRAIN_CYCLES);
+      else if (tx_drain_timer != 0)
+        tx_drain_timer <= tx_drain_timer - 1'b1;
+
+      if (tx_soft_start)
         tx_soft_timer <= 5'(SOFT_RESET_CYCLES);
       else if (tx_soft_timer != 0)
         tx_soft_timer <= tx_soft_timer - 1'b1;
@@ -487,9 +513,11 @@ module sequencer
   // Domain resets and register availability
   logic rx_reset_request;
   logic tx_reset_request;
+  logic tx_draining;
 
   assign rx_reset_request = rx_hold || rx_soft_reset || rx_soft_timer != 0;
-  assign tx_reset_request = tx_hold || tx_soft_reset || tx_soft_timer != 0;
+  assign tx_reset_request = tx_hold || tx_soft_start || tx_soft_timer != 0;
+  assign tx_draining      = state == S_DRAIN || tx_soft_reset || tx_drain_timer != 0;
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) begin
@@ -499,22 +527,24 @@ module sequencer
       tx_free_count <= '0;
       rx_available  <= 1'b0;
       tx_available  <= 1'b0;
+      links_drain   <= 1'b1;
     end else begin
-      rx_reset <= rx_reset_request;
-      tx_reset <= tx_reset_request;
+      rx_reset    <= rx_reset_request;
+      tx_reset    <= tx_reset_request;
+      links_drain <= tx_reset_request || tx_draining;
 
       if (rx_reset_request || rx_lost)
         rx_free_count <= '0;
       else if (rx_free_count != 4'(AVAILABLE_DELAY))
         rx_free_count <= rx_free_count + 1'b1;
-      if (tx_reset_request || tx_stop || !tx_locked)
+      if (tx_reset_request || tx_draining || tx_stop || !tx_locked)
         tx_free_count <= '0;
       else if (tx_free_count != 4'(AVAILABLE_DELAY))
         tx_free_count <= tx_free_count + 1'b1;
 
       rx_available <= rx_free_count == 4'(AVAILABLE_DELAY) && !rx_reset_request && !rx_lost;
-      tx_available <= tx_free_count == 4'(AVAILABLE_DELAY) && !tx_reset_request && !tx_stop &&
-                      tx_locked;
+      tx_available <= tx_free_count == 4'(AVAILABLE_DELAY) && !tx_reset_request && !tx_draining &&
+                      !tx_stop && tx_locked;
     end
 
 endmodule

@@ -38,6 +38,7 @@ package ttc_pkg;
   localparam int UNLOCK_CYCLES     = 32;
   localparam int GDDR_CYCLES       = 8;
   localparam int SOFT_RESET_CYCLES = 16;
+  localparam int DRAIN_CYCLES      = 16;
   localparam int AVAILABLE_DELAY   = 8;
 
   // Crossing

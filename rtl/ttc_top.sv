@@ -256,6 +256,7 @@ module ttc_top
   logic              tx_available;
   logic              rx_soft_reset;
   logic              tx_soft_reset;
+  logic              links_drain;
 
   sequencer sequence_control (
     .ctrl_clk        (ctrl_clk),
@@ -290,6 +291,7 @@ module ttc_top
     .calibrated      (calibrated),
     .holdover        (holdover),
     .links_enable    (links_enable),
+    .links_drain     (links_drain),
     .tx_locked       (tx_locked_ctrl),
     .hold_locked     (hold_locked_ctrl),
     .rx_present      (rx_present),
@@ -329,6 +331,9 @@ module ttc_top
   logic [15:0]       tx_stf_count;
   logic              gearbox_offset;
   logic              links_run;
+  logic              ctrl_drain;
+  logic              links_drained;
+  logic              links_strobe;
   logic              busy_holdover;
   logic              busy_calibration;
   logic              busy_downlink;
@@ -451,6 +456,22 @@ module ttc_top
   logic [35:0] rec_data;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Drain the links: no frame starts, so the one in flight leaves whole
+  // before a reset or a stop can cut it
+  logic drain_request;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_hard_rst)
+    if (ctrl_hard_rst)
+      drain_request <= 1'b1;
+    else
+      drain_request <= links_drain || ctrl_drain;
+
+  sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) drain_sync (
+    .clk (tx_clk), .rst (tx_rst), .d (drain_request), .q (links_drained)
+  );
+
+  assign links_strobe = tx_bx_strobe && !links_drained;
+
   ttc_links links (
     .tx_clk           (tx_clk),
     .tx_sclk_right    (tx_clk),
@@ -461,7 +482,7 @@ module ttc_top
     .link_tx          (link_tx),
     .link_rx          (link_rx),
     .upstream_tx      (upstream_tx),
-    .tx_bx_strobe     (tx_bx_strobe),
+    .tx_bx_strobe     (links_strobe),
     .tx_code          (tx_code),
     .tx_bc0           (tx_bc0),
     .tx_bunch         (tx_bunch),
@@ -571,6 +592,7 @@ module ttc_top
     .bus_rdata       (bus_rdata),
     .bus_error       (bus_error),
     .ctrl_soft_reset (ctrl_soft_reset),
+    .ctrl_drain      (ctrl_drain),
     .rx_soft_reset   (rx_soft_reset),
     .tx_soft_reset   (tx_soft_reset),
     .slot_number     (slot_number),

@@ -69,7 +69,7 @@ commit that produced it.
 |---|---|---|---|
 | pin-to-pin latency L | one value, at most 200 ns (96 UI) | 88.16 to 88.39 UI (183.3 to 183.8 ns) in every CI case | top-level testbench, CI set, commit 6a43ed1 |
 | latency spread across 16 links | within 1 UI (2.079 ns) | at most 199 ps in one BX | same |
-| latency after every reset and clock loss | identical | L is back at 88.16 to 88.39 UI after each of the rx, tx and ctrl resets and after two clock losses; a tx or ctrl reset cuts the frame in flight, which front-ends can decode as a false trigger (not met) | same |
+| latency after every reset and clock loss | identical | 88.195 to 88.284 UI after the rx, tx and ctrl resets (`resets`), 88.16 to 88.39 UI after two clock losses on each of seeds 105, 205, 305 and 405; the links drain before every stop, so no frame is cut | runs/drain.md |
 | triggers | every BX on all 16 links, no accepted trigger lost | met in the stall, short-orbit, sweep and clock-loss cases; the drift case does not finish bring-up | same |
 | every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 125.49 MHz on seed 1 (120.25 required), 128.02 to 140.33 on seeds 2 to 4; no hold violation | runs/pnr-2, commit 6a43ed1 |
 | 10,000 resets and clock losses | one latency value | not run | |
@@ -85,15 +85,6 @@ Missed targets and failing tests:
   100 us the tracker cannot follow and bring-up does not finish in 4 ms, so its
   stall, error, return-link, timing-settings and downlink-loss steps do not run.
   Physical drift is far slower, but the case stays in as written.
-- `resets` (CI set) fails: a tx reset and a ctrl reset stop the links in the
-  middle of a frame. About 81% of 12-bit words lie within one bit of a valid
-  frame, so the front-ends correct the cut frame into a valid one with a false
-  trigger index. L itself is restored after every reset. The same cut happens
-  at holdover entry or exit on some clock-loss seeds (205, 305 and 405 fail;
-  105, which is in CI, and 505 pass). The fix is to quiesce before stopping:
-  stop the bunch strobe, let the frame in flight leave (about 10 tx_clk
-  cycles), then assert the tx resets, STOP and the PLL_TX reset, and keep the
-  gearbox from clearing its word mid-frame.
 - tx_clk closes with 4.4% margin on the committed seed at a third of the
   device (runs/pnr-2). The Ethernet, history and flash units will fill it
   towards 58%, so the margin must grow first.
