@@ -253,3 +253,29 @@ Second review
        live a new endpoint gets a retry status and nothing is executed.
      - Murphi model with a one-entry cache and two hosts.
      - passed in ``make model``; an LRU cache planted in the model is caught
+
+Found by the testbench
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - T1
+     - A tx or ctrl soft reset, and holdover entry or exit, stopped the links
+       in the middle of a frame. About 81% of 12-bit words lie within one bit
+       of a valid frame, so a front-end corrected the cut frame into a valid
+       one with a false trigger index.
+     - critical
+     - The sequencer drains the links for 320 ns before every stop, and a tx
+       or ctrl soft reset waits for the same drain. No frame starts during
+       the drain, so the frame in flight leaves whole.
+     - Top-level resets case; clock-loss cases on several seeds.
+     - passed: ``resets`` and clock loss on seeds 105, 205, 305 and 405
+       (runs/drain.md)
