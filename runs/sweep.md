@@ -30,8 +30,8 @@ Every point passed, and the pin latency stayed within one value of L:
 | sweep-14 | 3638 ps, edge 1 | 88.266 to 88.352 UI | 176 | PASS |
 | sweep-15 | 3898 ps, edge 2 | 88.182 to 88.258 UI | 158 | PASS |
 
-The variation of 0.25 UI comes from where the first bit falls against the
-front-end models' sampling of the pins, not from a change of cycle: a change of
-one tx_clk cycle would move L by 4 UI and a change of divider edge by 2 UI.
+A change of one tx_clk cycle would move L by 4 UI and a change of divider edge
+by 2 UI, so the variation of 0.25 UI is below any change of cycle or edge. Its
+cause within the UI was not traced.
 Not run here: the two bridge-delay points of the release set and a sweep with
 drifting clocks.
