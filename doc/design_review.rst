@@ -39,9 +39,9 @@ First review
      - Sweep of the unknown tx delay over a full tx_eclk period showing one pin
        latency; 10,000 resets and clock losses with the build delay drawn per
        run.
-     - two points of the sweep (PLL_TX static phase 0 and 2,079 ps, both
-       divider start edges) pass in the CI testbench at 88.23 to 88.37 UI; the
-       full-period sweep and the 10,000-run set are not yet run
+     - passed for the sweep: 16 points over one tx_eclk period, both divider
+       start edges, all at 88.15 to 88.41 UI (runs/sweep.md); two of them run
+       in CI. The 10,000-run set is not yet run
    * - R2
      - The bridge's output reaches only its own bridge ECLKSYNC, so a
        right-side edge clock from a left-corner PLL would need a fabric route
