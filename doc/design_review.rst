@@ -78,9 +78,9 @@ First review
        and a mismatch sends idle frames.
      - Clock loss at every phase of the BX with triggers in the last three BX
        before it: no trigger leaves after the loss and holdover is entered.
-     - passed for two losses at BX positions 3 and 16 (CI case, seed 105);
-       other seeds cut a frame at holdover entry or exit (see the resets
-       finding in the README); every phase not yet run
+     - passed at all 24 half-UI positions of the BX, six losses in each of
+       four release cases, with holdover entered every time and no marked
+       code sent late (runs/clock_loss.md); two positions run in CI
    * - R5
      - Per-tap error counts before delineation fail at every tap on 11 of 12
        offsets, so no error-free window exists. A rescan in traffic hides a
