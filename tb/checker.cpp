@@ -115,6 +115,38 @@ bool Checker::discontinuity_between(double begin, double end) const
     return in_window(begin - kLatency, end - kLatency, true);
 }
 
+std::size_t Checker::open_link_busy(int link, double begin)
+{
+    links_[link].may_busy.emplace_back(begin, 1e30);
+    return links_[link].may_busy.size() - 1;
+}
+
+void Checker::close_link_busy(int link, std::size_t id, double end)
+{
+    auto& spans = links_[link].may_busy;
+    if (id < spans.size()) spans[id].second = end;
+}
+
+bool Checker::card_may_busy(int link, double begin, double end) const
+{
+    const LinkState& state = links_[link];
+    for (const auto& span : state.may_busy)
+        if (span.first <= end && span.second >= begin) return true;
+    for (double when : state.errored)
+        if (when <= end && when + 2 * kBx >= begin) return true;
+    return false;
+}
+
+bool Checker::any_card_may_busy(double begin, double end) const
+{
+    for (int link = 0; link < kLinks; ++link) {
+        if (!(config_.link_enable >> link & 1)) continue;
+        for (const auto& span : links_[link].may_busy)
+            if (span.first <= end && span.second >= begin) return true;
+    }
+    return false;
+}
+
 bool Checker::holdover_at(double when) const
 {
     for (const auto& span : holdover_)
@@ -546,7 +578,11 @@ void Checker::check_report(const ttc::ReturnMessage& report, double first_bit, b
         for (const auto& sent : state.sent_messages) {
             const ttc::ReturnMessage& message = sent.second;
             if (message.type == ttc::ReturnMessageType::Ack && message.orbit == report.orbit) {
-                if (sent.first < due - kReportMargin) ack_must |= bit;
+                // An ACK whose frames reach the card while it cannot read the link is lost with them.
+                double frames = (ttc::return_body_symbols(static_cast<uint8_t>(message.type)) + 2) * kBx;
+                bool excused = card_may_busy(link, sent.first - frames - kBx, sent.first + 2 * kBx);
+                if (sent.first < due - kReportMargin && !excused) ack_must |= bit;
+                if (sent.first < due - kReportMargin && excused) ++totals_.acks_excused;
                 if (sent.first < due + kReportMargin) ack_may |= bit;
             }
             if (message.type == ttc::ReturnMessageType::Buffer) {
@@ -714,6 +750,8 @@ void Checker::judge(Record& record)
     if (expected == 0) return;
 
     // nothing stops a code in a quiet BX
+    if (!windowed && any_card_may_busy(when - kBusyBound - 2 * kBx, when + kBusyReachBack + kBx))
+        windowed = !planted("quiet");
     for (int link = 0; link < kLinks && !windowed; ++link) {
         if (!(config_.link_enable >> link & 1)) continue;
         for (const BusyInterval& interval : links_[link].busy) {

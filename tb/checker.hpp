@@ -68,6 +68,7 @@ struct CheckerTotals {
     uint64_t reports = 0;
     uint64_t reports_checked = 0;
     uint64_t reports_unchecked = 0;
+    uint64_t acks_excused = 0;     // ACKs sent while the card may not read their link
     uint64_t holdover_frames = 0;
     uint64_t failures = 0;
 };
@@ -97,8 +98,12 @@ public:
     std::size_t open_window(double begin, bool hard, const std::string& reason);
     void close_window(std::size_t id, double end);
     void set_link_enable(uint16_t mask) { config_.link_enable = mask; }
-    // The card may count a link as busy in the span, as while it rescans
+    // The card may count a link as busy in the span for a reason of its own,
+    // as while it scans, probes or is out of SYNC, and may lose its frames then
     void link_may_be_busy(int link, double begin, double end) { links_[link].may_busy.emplace_back(begin, end); }
+    // The same, for a span whose end is not known yet
+    std::size_t open_link_busy(int link, double begin);
+    void close_link_busy(int link, std::size_t id, double end);
     // Upstream frames in the span must carry busy
     void expect_busy(double begin, double end) { busy_spans_.emplace_back(begin, end); }
     // Links run on the free-running count in the span, so BC0 and TIMING stay continuous
@@ -204,6 +209,8 @@ private:
     bool in_window(double begin, double end, bool hard_only) const;
     bool discontinuity_between(double begin, double end) const;
     bool holdover_at(double when) const;
+    bool card_may_busy(int link, double begin, double end) const;
+    bool any_card_may_busy(double begin, double end) const;
     bool busy_expected_at(double when) const;
     void judge(Record& record);
     void judge_busy(Record& record);

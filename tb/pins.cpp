@@ -3,6 +3,7 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
 
 #include "Vttc_top.h"
 
@@ -11,6 +12,17 @@ namespace tb {
 namespace {
 
 Time to_time(double when) { return when <= 0 ? 0 : static_cast<Time>(when + 0.5); }
+
+// No run inside a stream of code words is longer than 15 bits (7 trailing and
+// 8 leading zeros), so a longer one is a stop.
+constexpr int kStopBits = 2 * kBitsPerBx;
+// A stop this long holds every grid low for four whole frames, which drops
+// any receiver out of SYNC, and it needs 16 frames on one grid to return.
+constexpr int kResyncBits = 5 * kBitsPerBx;
+constexpr int kGridFrames = 16;
+constexpr std::size_t kHeldLimit = 64 * kBitsPerBx;
+
+bool code_word(uint16_t bits) { return ttc::decode_frame12(bits).syndrome == 0; }
 
 }  // namespace
 
@@ -180,6 +192,210 @@ void SerialMonitor::idle(double now)
     int bits = static_cast<int>((now - last_) / ui_) - 16;
     emit(bits, last_);
     last_ += bits * ui_;
+}
+
+void LineCheck::push(int bit, double start)
+{
+    bit &= 1;
+    bits_.push_back({bit, start, false});
+    ++count_;
+    shift_ = static_cast<uint16_t>(((shift_ << 1) | bit) & 0xfff);
+    window_ = ((window_ << 1) | static_cast<uint32_t>(bit)) & 0xffffff;
+    if (bit && zeros_ >= kStopBits) stop_bits_ = zeros_;
+    zeros_ = bit ? 0 : zeros_ + 1;
+
+    // Mark two whole idle frames in a row, on any grid. A cut idle frame is
+    // never marked, since one cut to 0x008 corrects to trigger index 16.
+    if (count_ >= 2 * kBitsPerBx && window_ == 0x00f00f) {
+        for (std::size_t i = 0; i < 2 * kBitsPerBx && i < bits_.size(); ++i) bits_[bits_.size() - 1 - i].idle = true;
+    }
+
+    if (offset_ < 0) {
+        find_grid();
+        return;
+    }
+    judge_ready(false);
+
+    // Three bad slots in a row mean the grid moved without a stop.
+    if (bad_in_row_ >= 3) {
+        drop_grid(false);
+        return;
+    }
+    if (zeros_ == kStopBits) drop_grid(true);
+}
+
+LineCheck::Slot LineCheck::slot(int64_t end) const
+{
+    Slot result;
+    for (int64_t index = end + 1 - kBitsPerBx; index <= end; ++index) {
+        int value = 0;
+        bool idle = false;
+        if (index >= base_ && index < count_) {
+            const Bit& bit = bits_[static_cast<std::size_t>(index - base_)];
+            value = bit.value;
+            idle = bit.idle;
+        } else if (index < base_ && !from_stop_) {
+            result.known = false;
+        }
+        result.bits = static_cast<uint16_t>((result.bits << 1) | value);
+        result.idle = static_cast<uint16_t>((result.idle << 1) | (idle ? 1 : 0));
+    }
+    int64_t first = end + 1 - kBitsPerBx;
+    if (first >= base_ && first < count_)
+        result.start = bits_[static_cast<std::size_t>(first - base_)].start;
+    else if (!bits_.empty())
+        result.start = bits_.front().start - static_cast<double>(base_ - first) * kUi;
+    return result;
+}
+
+void LineCheck::judge_ready(bool flush)
+{
+    // An idle mark can land up to 23 bits after a bit, so a slot waits for them.
+    while (offset_ >= 0 && (flush ? next_end_ < count_ : next_end_ + 2 * kBitsPerBx - 1 < count_)) {
+        judge(next_end_);
+        next_end_ += kBitsPerBx;
+    }
+    int64_t keep = next_end_ + 1 - kBitsPerBx;
+    while (!bits_.empty() && base_ < keep && base_ < count_ - 2 * kBitsPerBx) {
+        bits_.pop_front();
+        ++base_;
+    }
+}
+
+void LineCheck::judge(int64_t end)
+{
+    Slot current = slot(end);
+    Slot after = slot(end + kBitsPerBx);
+    if (!current.known) return;
+    bool idle = current.bits != 0 && (current.bits & ~current.idle & 0xfff) == 0;
+    uint16_t before = before_;
+    bool before_idle = before_idle_;
+    before_ = current.bits;
+    before_idle_ = idle;
+
+    if (current.bits == 0) {
+        bad_in_row_ = 0;
+        return;
+    }
+    if (code_word(current.bits)) {
+        ++frames_;
+        bad_in_row_ = 0;
+        return;
+    }
+    if (idle) {
+        ++idle_bx_;
+        bad_in_row_ = 0;
+        return;
+    }
+    ++bad_in_row_;
+    char text[200];
+    const char* kind = "broken frame";
+    const char* what = current.bits == 0xfff ? "the line held high" : "neither a code word nor the stopped line";
+    if (after.bits == 0) {
+        kind = "cut frame";
+        what = "part of a frame followed by the stopped line";
+    } else if (before == 0 || before_idle) {
+        kind = "partial frame";
+        what = "the stopped or idle line followed by part of a frame";
+    }
+    std::snprintf(text, sizeof text, "%s BX from %.4f us carries 0x%03x, %s", name.c_str(), current.start * 1e-6,
+                  current.bits, what);
+    if (on_fail) on_fail(current.start, kind, text);
+}
+
+void LineCheck::drop_grid(bool stop)
+{
+    if (stop) {
+        ++stops_;
+        judge_ready(true);
+        clear_held(true);
+    } else {
+        // keep the bits after the last judged slot, which a new grid may explain
+        from_stop_ = false;
+    }
+    offset_ = -1;
+    good_run_.fill(0);
+    bad_in_row_ = 0;
+}
+
+void LineCheck::clear_held(bool stop)
+{
+    bits_.clear();
+    base_ = count_;
+    from_stop_ = stop;
+}
+
+void LineCheck::report_held(bool stopped)
+{
+    // Ones that no idle run explains are a frame with no grid.
+    int64_t last_one = -1;
+    int64_t first_one = -1;
+    for (std::size_t i = 0; i < bits_.size(); ++i) {
+        if (bits_[i].value && !bits_[i].idle) {
+            if (first_one < 0) first_one = static_cast<int64_t>(i);
+            last_one = static_cast<int64_t>(i);
+        }
+    }
+    if (first_one < 0 || !on_fail) return;
+    char text[200];
+    double when = bits_[static_cast<std::size_t>(first_one)].start;
+    if (stopped && last_one - first_one < kBitsPerBx) {
+        std::snprintf(text, sizeof text, "%s BX from %.4f us, part of a frame with no grid followed by the stopped line",
+                      name.c_str(), when * 1e-6);
+        on_fail(when, "cut frame", text);
+    } else {
+        std::snprintf(text, sizeof text, "%s %s, %lld bits from %.4f us", name.c_str(),
+                      stopped ? "moved without a frame grid before it stopped" : "found no frame grid in 64 BX",
+                      static_cast<long long>(last_one - first_one + 1), when * 1e-6);
+        on_fail(when, "broken frame", text);
+    }
+}
+
+void LineCheck::find_grid()
+{
+    // A stop before any grid was found ends what was held.
+    if (zeros_ >= kStopBits) {
+        if (!(from_stop_ && stop_bits_ >= kResyncBits)) report_held(true);
+        clear_held(true);
+        good_run_.fill(0);
+        return;
+    }
+    if (bits_.size() > kHeldLimit) {
+        report_held(false);
+        // A line of idle frames keeps its stop context.
+        bool idle_line = true;
+        for (const Bit& bit : bits_)
+            if (bit.value && !bit.idle) idle_line = false;
+        if (idle_line) idle_bx_ += bits_.size() / kBitsPerBx;
+        clear_held(idle_line && from_stop_);
+        return;
+    }
+
+    int position = static_cast<int>(count_ % kBitsPerBx);
+    good_run_[position] = code_word(shift_) ? good_run_[position] + 1 : 0;
+    if (good_run_[position] < kGridFrames) return;
+
+    // Judge the held bits on the grid just found. Before them the line was
+    // stopped, or on a grid that the bad slots already condemned. After a
+    // long stop no receiver can deliver a frame before the 16 that make the
+    // grid, so judging starts with them.
+    offset_ = position;
+    before_ = from_stop_ ? 0 : 0xfff;
+    before_idle_ = false;
+    next_end_ = base_;
+    while ((next_end_ + 1) % kBitsPerBx != offset_) ++next_end_;
+    if (!from_stop_ && next_end_ + 1 - kBitsPerBx < base_) next_end_ += kBitsPerBx;
+    if (from_stop_ && stop_bits_ >= kResyncBits) {
+        int64_t first_good = count_ - 1 - (kGridFrames - 1) * kBitsPerBx;
+        if (first_good > next_end_) {
+            restart_bx_ += static_cast<uint64_t>((first_good - next_end_) / kBitsPerBx);
+            next_end_ = first_good;
+            before_ = 0xfff;
+        }
+    }
+    good_run_.fill(0);
+    bad_in_row_ = 0;
+    judge_ready(false);
 }
 
 OutputProbe::OutputProbe(Vttc_top& top) : top_(top) {}

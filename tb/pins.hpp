@@ -6,6 +6,7 @@
 #include <deque>
 #include <functional>
 #include <optional>
+#include <string>
 #include <vector>
 
 #include "bench.hpp"
@@ -108,6 +109,67 @@ public:
 private:
     std::array<double, 16> times_{};
     uint64_t count_ = 0;
+};
+
+// Frame grid of one output line, found from the code words on it. Every BX
+// on the grid must be a whole code word, the stopped line (low), or part of
+// a run of idle frames (0000_0000_1111) that a link may send on a grid of
+// its own before its first BX. The grid is dropped at every stop, since a
+// restart may move it, and the bits after the stop are judged once the grid
+// is found again. After a stop of five BX or more, what comes before the
+// new grid is counted, not judged.
+class LineCheck {
+public:
+    void push(int bit, double start);
+
+    std::function<void(double when, const std::string& kind, const std::string& message)> on_fail;
+    std::string name;
+
+    bool has_grid() const { return offset_ >= 0; }
+    uint64_t frames() const { return frames_; }
+    uint64_t idle_bx() const { return idle_bx_; }
+    uint64_t stops() const { return stops_; }
+    uint64_t restart_bx() const { return restart_bx_; }
+
+private:
+    struct Bit {
+        int value = 0;
+        double start = 0;
+        bool idle = false;
+    };
+    struct Slot {
+        uint16_t bits = 0;
+        uint16_t idle = 0;
+        double start = 0;
+        bool known = true;
+    };
+
+    Slot slot(int64_t end) const;
+    void judge_ready(bool flush);
+    void judge(int64_t end);
+    void drop_grid(bool stop);
+    void find_grid();
+    void report_held(bool stopped);
+    void clear_held(bool stop);
+
+    std::deque<Bit> bits_;
+    int64_t base_ = 0;            // index of bits_.front()
+    int64_t count_ = 0;
+    uint32_t window_ = 0;         // last 24 bits
+    uint16_t shift_ = 0;
+    int zeros_ = 0;
+    int64_t stop_bits_ = 1 << 30; // length of the last stop, long before the first bit
+    bool from_stop_ = true;       // the bits before base_ were the stopped line
+    int offset_ = -1;             // (end + 1) % 12 of every slot end
+    int64_t next_end_ = 0;        // last bit of the next slot to judge
+    std::array<int, kBitsPerBx> good_run_{};
+    uint16_t before_ = 0;         // the last judged slot
+    bool before_idle_ = false;
+    int bad_in_row_ = 0;
+    uint64_t frames_ = 0;
+    uint64_t idle_bx_ = 0;
+    uint64_t stops_ = 0;
+    uint64_t restart_bx_ = 0;
 };
 
 // Every transition of link_tx and upstream_tx

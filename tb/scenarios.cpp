@@ -5,6 +5,7 @@
 #include <cmath>
 #include <cstdio>
 #include <functional>
+#include <map>
 
 #include "Vttc_top.h"
 #include "testbench.hpp"
@@ -138,7 +139,7 @@ void steady(Testbench& bench)
 {
     if (!start_card(bench)) return;
     std::printf("  steady traffic for %.0f orbits\n", bench.options.number("orbits", 40));
-    bench.run_for(orbits(bench, "orbits", 40));
+    bench.run_traffic(orbits(bench, "orbits", 40));
     check_delivery(bench);
 }
 
@@ -160,7 +161,7 @@ void stalls(Testbench& bench)
     int placed = scatter_busy(bench, begin, begin + span - 4 * bench.orbit_time(),
                               static_cast<int>(bench.options.number("bursts", 30)), 4, 120);
     std::printf("  %d busy bursts over %.0f orbits\n", placed, bench.options.number("orbits", 40));
-    bench.run_for(span);
+    bench.run_traffic(span);
     check_delivery(bench);
     const CheckerTotals& totals = bench.checker.totals();
     bench.expect(totals.rejected > 0, "no code was rejected, so busy was never seen");
@@ -179,9 +180,9 @@ void errors(Testbench& bench)
         names.push_back("LINK" + std::to_string(link) + "_UNCORRECTABLE_COUNT");
     }
 
-    bench.run_for(2 * bench.orbit_time());
+    bench.run_traffic(2 * bench.orbit_time());
     CounterRead before = read_counters(bench, names);
-    bench.run_for(bench.orbit_time());
+    bench.run_traffic(bench.orbit_time());
 
     // single and double errors in separate downlink frames
     double span = orbits(bench, "orbits", 30);
@@ -227,9 +228,9 @@ void errors(Testbench& bench)
     bench.set_multi_hot_probability(bench.options.number("multi_hot", 0.01));
     std::printf("  %d single and %d double downlink errors, 3 errored frames per return link, multi-hot codes\n",
                 singles, doubles);
-    bench.run_for(span);
+    bench.run_traffic(span);
     bench.set_multi_hot_probability(0);
-    bench.run_for(3 * bench.orbit_time());
+    bench.run_traffic(3 * bench.orbit_time());
 
     CounterRead after = read_counters(bench, names);
     for (int link = 0; link < kLinks; ++link) {
@@ -237,7 +238,7 @@ void errors(Testbench& bench)
             bench.checker.return_frame(link, record);
         };
     }
-    bench.run_for(bench.orbit_time());
+    bench.run_traffic(bench.orbit_time());
 
     // A read reflects codes decoded a few BX before it, so both reads fall in quiet stretches.
     Checker::Counts counts = bench.checker.count_between(before.when - 8 * kBx, after.when - 8 * kBx);
@@ -467,7 +468,7 @@ void clock_loss(Testbench& bench)
 void latency(Testbench& bench)
 {
     if (!start_card(bench)) return;
-    bench.run_for(orbits(bench, "orbits", 10));
+    bench.run_traffic(orbits(bench, "orbits", 10));
     check_delivery(bench);
 }
 
@@ -488,23 +489,29 @@ void return_links(Testbench& bench)
         bench.read_register("LINK" + std::to_string(link) + "_EYE", eye);
         eyes_before.push_back(eye);
     }
-    bench.run_for(span / 2);
+    bench.run_traffic(span / 2);
 
     // rescan two links in traffic
+    // The specification gives no scan time, so the links get as long as a bring-up.
+    double sync_limit = bench.options.number("ready_timeout_us", 4000) * kMicrosecond;
     uint32_t rescan = (1u << bench.random.below(kLinks)) | (1u << bench.random.below(kLinks));
     std::printf("  rescan of links 0x%04x at %.3f us\n", rescan, bench.now() * 1e-6);
     double rescan_at = bench.now();
     std::size_t window = bench.checker.open_window(rescan_at - kLatency, false, "rescan");
+    std::map<int, std::size_t> blind;
+    for (int link = 0; link < kLinks; ++link)
+        if (rescan >> link & 1) blind[link] = bench.checker.open_link_busy(link, rescan_at);
     bench.expect(bench.write_register("RESCAN", rescan), "RESCAN write");
     uint32_t synced = 0;
-    double limit = bench.now() + 600 * kMicrosecond;
+    double limit = bench.now() + sync_limit;
     while (bench.now() < limit && !bench.timed_out()) {
-        bench.run_for(5 * kMicrosecond);
+        bench.run_traffic(5 * kMicrosecond);
         if (bench.read_register("LINK_SYNC", synced) && synced == 0xffff) break;
     }
+    std::printf("  links in SYNC 0x%04x at %.3f us, %.1f us after the rescan\n", synced, bench.now() * 1e-6,
+                (bench.now() - rescan_at) * 1e-6);
     bench.checker.close_window(window, bench.now() + 8 * kBx);
-    for (int link = 0; link < kLinks; ++link)
-        if (rescan >> link & 1) bench.checker.link_may_be_busy(link, rescan_at, bench.now());
+    for (const auto& entry : blind) bench.checker.close_link_busy(entry.first, entry.second, bench.now());
     bench.expect(synced == 0xffff, "links not back in SYNC after the rescan");
 
     // a return line held low drops its link out of SYNC, which makes the card busy
@@ -513,19 +520,23 @@ void return_links(Testbench& bench)
     double stuck_for = 2 * bench.orbit_time();
     std::printf("  return link %d held low at %.3f us\n", stuck, stuck_at * 1e-6);
     std::size_t stuck_window = bench.checker.open_window(stuck_at - kLatency, false, "return link stuck");
+    std::size_t stuck_blind = bench.checker.open_link_busy(stuck, stuck_at);
     bench.returns[static_cast<std::size_t>(stuck)]->set_stuck(0);
     bench.checker.expect_busy(stuck_at + 24 * kBx + kLatency, stuck_at + stuck_for);
-    bench.run_for(stuck_for);
+    bench.run_traffic(stuck_for);
     bench.returns[static_cast<std::size_t>(stuck)]->set_stuck(-1);
-    limit = bench.now() + 600 * kMicrosecond;
+    double released_at = bench.now();
+    limit = bench.now() + sync_limit;
     while (bench.now() < limit && !bench.timed_out()) {
-        bench.run_for(5 * kMicrosecond);
+        bench.run_traffic(5 * kMicrosecond);
         if (bench.read_register("LINK_SYNC", synced) && synced == 0xffff) break;
     }
+    std::printf("  links in SYNC 0x%04x at %.3f us, %.1f us after the release\n", synced, bench.now() * 1e-6,
+                (bench.now() - released_at) * 1e-6);
     bench.checker.close_window(stuck_window, bench.now() + 8 * kBx);
-    bench.checker.link_may_be_busy(stuck, stuck_at, bench.now());
+    bench.checker.close_link_busy(stuck, stuck_blind, bench.now());
     bench.expect(synced == 0xffff, "return link " + std::to_string(stuck) + " not back in SYNC after it was released");
-    bench.run_for(span / 2);
+    bench.run_traffic(span / 2);
 
     for (int link = 0; link < kLinks; ++link) {
         uint32_t eye = 0;
@@ -543,7 +554,7 @@ void return_links(Testbench& bench)
 void timing_settings(Testbench& bench)
 {
     if (!start_card(bench)) return;
-    bench.run_for(20 * bench.orbit_time());
+    bench.run_traffic(20 * bench.orbit_time());
 
     // front-ends forget their orbit
     std::vector<int> reset_links = {static_cast<int>(bench.random.below(8)), 8 + static_cast<int>(bench.random.below(8))};
@@ -552,7 +563,7 @@ void timing_settings(Testbench& bench)
         std::printf("  front-end %d reset at %.3f us\n", link, reset_at * 1e-6);
         bench.front_ends[static_cast<std::size_t>(link)]->reset();
     }
-    bench.run_for(4 * bench.orbit_time());
+    bench.run_traffic(4 * bench.orbit_time());
 
     // announce new settings that take effect a few orbits on
     uint32_t orbit = bench.onu.last_frame().orbit;
@@ -563,7 +574,7 @@ void timing_settings(Testbench& bench)
     bench.generator.schedule_settings(orbit + 2, next);
     std::printf("  settings E=%u, %u orbits per heartbeat frame, %u frames per sub-time frame announced from orbit %u\n",
                 next.effective_orbit, next.hbf_length, next.hbf_per_stf, orbit + 2);
-    bench.run_for(std::max(orbits(bench, "orbits", 40),
+    bench.run_traffic(std::max(orbits(bench, "orbits", 40),
                            (bench.options.number("effective_in", 12) + 10) * bench.orbit_time()));
 
     // TIMING messages after E carry the new settings
@@ -671,7 +682,7 @@ void sequence(Testbench& bench)
             scenario->run(bench);
 
             // Let late checks of this step land before it is judged.
-            bench.run_for(4 * bench.orbit_time());
+            bench.run_traffic(4 * bench.orbit_time());
             bench.checker.advance(bench.now());
         }
         uint64_t failures = bench.checker.totals().failures - before;
@@ -716,6 +727,21 @@ void report_totals(const Testbench& bench)
                 static_cast<unsigned long long>(totals.suspect_frames),
                 static_cast<unsigned long long>(totals.multi_hot),
                 static_cast<unsigned long long>(totals.holdover_frames));
+    uint64_t whole = 0, idle = 0, stops = 0, restart = 0;
+    for (const LineCheck& line : bench.lines) {
+        whole += line.frames();
+        idle += line.idle_bx();
+        stops += line.stops();
+        restart += line.restart_bx();
+    }
+    std::printf("  checks: output lines, %llu whole frames, %llu stops, %llu BX of idle frames off the grid, "
+                "%llu BX before the grid after a stop not judged; %llu samples of LINK_SCANNING and LINK_SYNC, "
+                "%llu ACKs sent while their link was not read\n",
+                static_cast<unsigned long long>(whole), static_cast<unsigned long long>(stops),
+                static_cast<unsigned long long>(idle),
+                static_cast<unsigned long long>(restart),
+                static_cast<unsigned long long>(bench.link_samples()),
+                static_cast<unsigned long long>(totals.acks_excused));
     if (bench.checker.upstream_offset() && bench.checker.upstream_offset_min() < 1e29)
         std::printf("  upstream frame against link frames of the same tx BX: %.1f to %.1f ps; busy offset %d BX\n",
                     bench.checker.upstream_offset_min(), bench.checker.upstream_offset_max(),

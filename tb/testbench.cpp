@@ -69,6 +69,7 @@ CheckerConfig checker_config(const Options& options)
     config.busy_offset_bx = static_cast<int>(options.number("busy_offset_bx", 0));
     config.link_enable = static_cast<uint16_t>(options.number("link_enable", 0xffff));
     config.plant = options.text("plant", "");
+    config.max_printed = static_cast<int>(options.number("max_printed", 8));
     return config;
 }
 
@@ -144,14 +145,23 @@ Testbench::Testbench(const Options& opts, int argc, char** argv)
         bench.add_source(returns.back().get());
 
         bool flip = opts.text("plant", "") == "codeword" && link == 2;
-        outputs.links[link].on_bit = [this, link, flip](int bit, double start) {
+        bool cut = opts.text("plant", "") == "cut" && link == 6;
+        outputs.links[link].on_bit = [this, link, flip, cut](int bit, double start) {
             link_bits_[link].push(start);
             if (flip && ready_since_ >= 0 && link_bits_[link].count() % 997 == 0) bit ^= 1;
+            if (cut && ready_since_ >= 0 && link_bits_[link].count() % 4099 < 40) bit = 0;
+            lines[link].push(bit, start);
             auto frame = front_ends[link]->push_downlink_bit(bit);
             if (frame) checker.front_end_frame(link, *frame, link_bits_[link].first_of_frame(), *front_ends[link]);
         };
     }
     outputs.upstream.on_bit = [this](int bit, double start) { upstream_bit(bit, start); };
+    for (int line = 0; line <= kLinks; ++line) {
+        lines[line].name = line < kLinks ? "link_tx[" + std::to_string(line) + "]" : std::string("upstream_tx");
+        lines[line].on_fail = [this](double when, const std::string& kind, const std::string& message) {
+            checker.fail(when, kind, message);
+        };
+    }
     for (int link = 0; link < kLinks; ++link)
         outputs.links[link].on_runt = [this, link](double when) { checker.glitch(link, when); };
     outputs.upstream.on_runt = [this](double when) { checker.glitch(kLinks, when); };
@@ -180,6 +190,7 @@ Testbench::Testbench(const Options& opts, int argc, char** argv)
 void Testbench::upstream_bit(int bit, double start)
 {
     upstream_bits_.push(start);
+    lines[kLinks].push(bit, start);
     auto report = upstream_delineator_.push_bit(bit);
     if (!report) return;
     checker.upstream_frame(*report, upstream_bits_.first_of_frame());
@@ -254,6 +265,40 @@ void Testbench::check_wall_clock()
 }
 
 void Testbench::run_for(double duration) { run_until(now() + duration); }
+
+void Testbench::run_watching(double duration)
+{
+    double end = now() + duration;
+    while (now() < end && !timed_out_) {
+        double start = now();
+        RegisterPort::Result scanning = access(false, register_address("LINK_SCANNING"), 0, 10e6);
+        RegisterPort::Result synced = access(false, register_address("LINK_SYNC"), 0, 10e6);
+        ++link_samples_;
+
+        // A refused read says nothing, so every link counts as blind.
+        uint32_t blind = 0xffff;
+        if (scanning.done && !scanning.error && synced.done && !synced.error)
+            blind = (scanning.data | ~synced.data) & 0xffff;
+
+        // A span opens at the sample before the one that saw it and closes at the first clear one.
+        double opened = last_sample_ >= 0 ? last_sample_ : start;
+        for (int link = 0; link < kLinks; ++link) {
+            bool now_blind = blind >> link & 1;
+            if (now_blind && !blind_[link]) blind_span_[link] = checker.open_link_busy(link, opened);
+            if (!now_blind && blind_[link]) checker.close_link_busy(link, blind_span_[link], now());
+            blind_[link] = now_blind;
+        }
+        last_sample_ = start;
+    }
+}
+
+void Testbench::run_traffic(double duration)
+{
+    if (options.number("watch_links", 1) != 0)
+        run_watching(duration);
+    else
+        run_for(duration);
+}
 
 bool Testbench::wait_ready(double timeout, const std::string& reason)
 {

@@ -104,6 +104,8 @@ public:
     ClockDriver rgmii_clock;
     std::vector<std::unique_ptr<ttc::FrontEndModel>> front_ends;
     std::vector<std::unique_ptr<ReturnDriver>> returns;
+    // link_tx lines, then upstream_tx
+    std::array<LineCheck, kLinks + 1> lines;
     RegisterPort port;
     std::map<std::string, std::unique_ptr<ResetWatch>> resets;
 
@@ -114,6 +116,12 @@ public:
     // Run with the checks advancing and progress printed
     void run_for(double duration);
     void run_until(double when);
+    // Run while reading LINK_SCANNING and LINK_SYNC, so that the checker
+    // knows when the card may count a return link busy on its own
+    void run_watching(double duration);
+    // run_watching unless the case sets watch_links=0
+    void run_traffic(double duration);
+    uint64_t link_samples() const { return link_samples_; }
 
     // Card not busy for a while and every front-end in SYNC
     bool ready() const;
@@ -173,6 +181,10 @@ private:
     double multi_hot_ = 0;
     std::map<std::pair<uint32_t, int>, uint16_t> forced_;
     ttc::Random code_random_;
+    std::array<std::size_t, kLinks> blind_span_{};
+    std::array<bool, kLinks> blind_{};
+    double last_sample_ = -1;
+    uint64_t link_samples_ = 0;
 };
 
 }  // namespace tb

@@ -15,6 +15,9 @@ module links_tb;
   localparam int SILENT_LINK   = 3;
   localparam int SCAN_FRAMES   = 32;
   localparam int PROBE_FRAMES  = 64;
+  localparam int DRIFT_RATE    = 20;        // ps per us
+  localparam longint DRIFT_HALF = 100_000_000;
+  localparam longint DRIFT_TIME = 320_000_000;
 
   // Clocks and reset
   logic tx_eclk = 1'b0;
@@ -202,6 +205,17 @@ module links_tb;
   int          accepted_total = 0;
   int          rejected_total = 0;
 
+  // Throttle decisions per BX
+  int          bx_decisions  [int];
+  bit          bx_accepted   [int];
+  bit          bx_busy_free  [int];
+  bit          bx_busy_held  [int];
+  bit          codes_paused = 1'b0;
+  longint      throttle_from = 64'h7FFF_FFFF_FFFF;
+  int          throttle_checked = 0;
+  int          codes_accepted = 0;
+  int          codes_rejected = 0;
+
   // Front-end busy intervals, in pad time
   longint      busy_on  [16][$];
   longint      busy_off [16][$];
@@ -218,10 +232,11 @@ module links_tb;
       if (phase == 0) begin
         logic [15:0] code;
         logic        bc0;
+        if (bx_count > 0) check_throttle(bx_count - 1);
         bc0  = tx_bunch == 12'(ORBIT_LENGTH - 1) || bx_count == 0;
         code = 16'h0000;
         if (bc0) code = 16'h0002;
-        else if (traffic && $urandom_range(0, 3) == 0) code = 16'h0001 << $urandom_range(2, 15);
+        else if (traffic && !codes_paused && $urandom_range(0, 3) == 0) code = 16'h0001 << $urandom_range(2, 15);
         tx_bx_strobe <= 1'b1;
         tx_code      <= code;
         tx_bc0       <= bc0;
@@ -253,6 +268,10 @@ module links_tb;
     if (!tx_rst && (accepted || rejected)) begin
       int bx;
       bx = last_strobe_bx;
+      bx_decisions[bx] = bx_decisions.exists(bx) ? bx_decisions[bx] + 1 : 1;
+      bx_accepted[bx]  = accepted;
+      if (accepted) check(accepted_index == trigger_index(bx_code[bx]),
+                          $sformatf("BX %0d code %h accepted with index %0d", bx, bx_code[bx], accepted_index));
       if (bx_code[bx] > 16'h0002) bx_busy[bx] = rejected;
       if (accepted) begin
         accepted_total++;
@@ -278,6 +297,46 @@ module links_tb;
       end
     end
   end
+
+  // Sample card_busy on the cycles around each strobe that the throttle sees
+  logic [2:0] busy_history = 3'b111;
+  bit         strobe_seen  = 1'b0;
+  always @(posedge tx_clk) begin
+    busy_history = {busy_history[1:0], card_busy};
+    if (!tx_rst && strobe_seen) begin
+      bx_busy_free[last_strobe_bx] = busy_history == 3'b000;
+      bx_busy_held[last_strobe_bx] = busy_history == 3'b111;
+    end
+    strobe_seen = !tx_rst && tx_bx_strobe;
+  end
+
+  // Judge the throttle on one BX
+  // Every code is accepted or rejected once, ORBIT and HB always accepted,
+  // another code accepted when the card is not busy and rejected when it is.
+  // A BX without a code gives neither.
+  task automatic check_throttle(input int bx);
+    int decisions;
+    logic [15:0] code;
+    if (!bx_time.exists(bx) || bx_time[bx] < throttle_from) return;
+    code = bx_code[bx];
+    decisions = bx_decisions.exists(bx) ? bx_decisions[bx] : 0;
+    throttle_checked++;
+    if (code == 16'h0000) begin
+      check(decisions == 0, $sformatf("BX %0d without a code was decided by the throttle", bx));
+      return;
+    end
+    check(decisions == 1, $sformatf("BX %0d code %h decided %0d times", bx, code, decisions));
+    if (decisions == 0) return;
+    if (bx_accepted[bx]) codes_accepted++;
+    else                 codes_rejected++;
+    if (code[0] || code[1]) begin
+      check(bx_accepted[bx], $sformatf("BX %0d ORBIT or HB rejected", bx));
+    end else if (bx_busy_free.exists(bx) && bx_busy_free[bx]) begin
+      check(bx_accepted[bx], $sformatf("BX %0d code %h rejected while the card was not busy", bx, code));
+    end else if (bx_busy_held.exists(bx) && bx_busy_held[bx]) begin
+      check(!bx_accepted[bx], $sformatf("BX %0d code %h accepted while the card was busy", bx, code));
+    end
+  endtask
 
   // Front-end and upstream receivers
   logic [11:0] rx_bits      [17];
@@ -315,6 +374,31 @@ module links_tb;
   bit          return_busy    [16];
   logic [31:0] acks_sent      [16][$];
 
+  // Every return message, with the times of its first and last frame
+  int          return_tags    [16][$];
+  int          message_count = 0;
+  int          message_link   [int];
+  logic [5:0]  message_kind   [int];
+  logic [35:0] message_key    [int];
+  longint      message_first  [int];
+  longint      message_last   [int];
+  bit          message_delivered [int];
+  int          message_watched [$];
+  int          watch_queue    [16][$];
+
+  // Drift run state
+  bit          drift_mode = 1'b0;
+  bit          keep_reports = 1'b0;
+  longint      drift_mode_start = 0;
+  int          drift_sign     [16];
+  real         drift_position [16];
+  int          drift_applied  [16];
+  real         drift_travel   [16];
+  logic [15:0] report_ack_mask  [int];
+  logic [15:0] report_busy_mask [int];
+  longint      card_busy_rise [$];
+  longint      card_busy_fall [$];
+
   // Upstream parsing
   logic [5:0]  up_message [$];
   bit          up_ready = 1'b0;
@@ -343,8 +427,20 @@ module links_tb;
     message.push_back(kind);
     for (int i = symbols - 1; i >= 0; i--) message.push_back(body[6 * i +: 6]);
     message.push_back(crc6_symbols(message));
-    foreach (message[i]) return_symbols[n].push_back(message[i]);
+    foreach (message[i]) begin
+      return_symbols[n].push_back(message[i]);
+      return_tags[n].push_back(message_count);
+    end
     return_symbols[n].push_back(6'd0);
+    return_tags[n].push_back(-1);
+    message_link[message_count]  = n;
+    message_kind[message_count]  = kind;
+    message_key[message_count]   = kind == 6'h01 ? 36'(body[35:4]) : 36'(body[11:0]);
+    message_first[message_count] = -1;
+    message_last[message_count]  = -1;
+    if (kind == 6'h01 || kind == 6'h02) watch_queue[n].push_back(message_count);
+    if (drift_mode && (kind == 6'h01 || kind == 6'h02)) message_watched.push_back(message_count);
+    message_count++;
   endfunction
 
   task automatic front_end_message(input int n);
@@ -374,7 +470,8 @@ module links_tb;
         ack_queue[n].push_back(orbit);
         return_ack[n] = 1'b1;
       end
-      send_return(n, 6'h02, 72'({8'(10 + n), 4'h3}), 2);
+      if (drift_mode) send_return(n, 6'h02, 72'({orbit[7:0], 4'(n)}), 2);
+      else            send_return(n, 6'h02, 72'({8'(10 + n), 4'h3}), 2);
     end else if (kind == 8'h02) begin
       logic [63:0] request;
       request = {fe_message[n][1], fe_message[n][2], fe_message[n][3], fe_message[n][4],
@@ -403,6 +500,8 @@ module links_tb;
       check(payload[7] == bx_bc0[bx], $sformatf("link %0d BC0 wrong at BX %0d", n, bx));
       check(payload[6:2] == bx_index[bx], $sformatf("link %0d index %0d, expected %0d at BX %0d",
                                                     n, payload[6:2], bx_index[bx], bx));
+      if (bx_code[bx] == 16'h0002 && bx_time[bx] >= throttle_from)
+        check(payload[6:2] == 5'd2, $sformatf("link %0d HB at BX %0d sent with index %0d", n, bx, payload[6:2]));
     end
 
     // Count BX from BC0 and assemble bytes on multiples of 4
@@ -436,6 +535,19 @@ module links_tb;
     end
   endtask
 
+  // Whether a front-end was busy through part of a span, surely or maybe
+  task automatic front_end_busy(input int n, input longint first, input longint last,
+                                output bit surely, output bit maybe);
+    surely = 1'b0;
+    maybe  = 1'b0;
+    for (int i = 0; i < busy_on[n].size(); i++) begin
+      longint off;
+      off = i < busy_off[n].size() ? busy_off[n][i] : 64'h7FFF_FFFF_FFFF;
+      if (busy_on[n][i] + REACTION < last && off > first + REACTION) surely = 1'b1;
+      if (busy_on[n][i] < last && off + REACTION > first) maybe = 1'b1;
+    end
+  endtask
+
   // Check one upstream frame
   task automatic upstream_frame(input logic [7:0] payload, input longint start);
     logic [5:0] symbol;
@@ -462,7 +574,21 @@ module links_tb;
         check(crc6_symbols(up_message[0:12]) == up_message[13], "REPORT has a bad CRC-6");
         for (int i = 1; i <= 12; i++) body = {body[65:0], up_message[i]};
         {orbit, ack_mask, busy_mask, level} = body;
-        if (traffic && orbit_start.exists(orbit) && orbit_start[orbit] > traffic_start
+        if (keep_reports && orbit_start.exists(orbit) && orbit_start[orbit] > drift_mode_start) begin
+          report_ack_mask[orbit]  = ack_mask;
+          report_busy_mask[orbit] = busy_mask;
+          if (orbit_start.exists(orbit + 1)) begin
+            for (int n = 0; n < 16; n++) begin
+              bit surely;
+              bit maybe;
+              front_end_busy(n, orbit_start[orbit], orbit_start[orbit + 1], surely, maybe);
+              if (surely) check(busy_mask[n], $sformatf("REPORT %0d busy bit %0d clear while the front-end was busy",
+                                                        orbit, n));
+              if (surely) busy_bits_checked++;
+            end
+          end
+        end
+        if (traffic && !keep_reports && orbit_start.exists(orbit) && orbit_start[orbit] > traffic_start
             && orbit_start[orbit] + 64'(4 * 3 * ORBIT_LENGTH * 4 * UI) < drift_start) begin
           reports_checked++;
           for (int n = 0; n < 16; n++) begin
@@ -482,14 +608,7 @@ module links_tb;
             for (int n = 0; n < 16; n++) begin
               bit surely;
               bit maybe;
-              surely = 1'b0;
-              maybe  = 1'b0;
-              for (int i = 0; i < busy_on[n].size(); i++) begin
-                longint off;
-                off = i < busy_off[n].size() ? busy_off[n][i] : 64'h7FFF_FFFF_FFFF;
-                if (busy_on[n][i] + REACTION < last && off > first + REACTION) surely = 1'b1;
-                if (busy_on[n][i] < last && off + REACTION > first) maybe = 1'b1;
-              end
+              front_end_busy(n, first, last, surely, maybe);
               foreach (error_times[n][i]) begin
                 if (error_times[n][i] < last && error_times[n][i] + 24 * UI + REACTION > first) maybe = 1'b1;
               end
@@ -582,6 +701,7 @@ module links_tb;
       bit          corrupt;
       bit          idle;
       int          flip;
+      int          slip;
       state = '0;
       #1;
       #(link_phase[g]);
@@ -604,8 +724,17 @@ module links_tb;
         // The two frames after an uncorrectable one carry idle symbols, since
         // the first is suspect and the receiver then waits for an idle symbol
         idle = hold_symbol[g] != 0 || return_symbols[g].size() == 0;
-        if (idle) payload = {return_busy[g], return_ack[g], 6'd0};
-        else      payload = {return_busy[g], return_ack[g], return_symbols[g].pop_front()};
+        if (idle) begin
+          payload = {return_busy[g], return_ack[g], 6'd0};
+        end else begin
+          int tag;
+          tag = return_tags[g].pop_front();
+          payload = {return_busy[g], return_ack[g], return_symbols[g].pop_front()};
+          if (tag >= 0) begin
+            if (message_first[tag] < 0) message_first[tag] = frame_start;
+            message_last[tag] = frame_start;
+          end
+        end
         return_ack[g] = 1'b0;
         for (int b = 7; b >= 0; b--) begin
           scrambled[b] = payload[b] ^ state[5] ^ state[6];
@@ -630,6 +759,18 @@ module links_tb;
           end
         end
         hold_symbol[g] = corrupt ? 2 : hold_symbol[g] != 0 ? hold_symbol[g] - 1 : 0;
+
+        // Slip the frame by the drift, which reverses every DRIFT_HALF
+        slip = 0;
+        if (drift_mode) begin
+          int direction;
+          direction = ((frame_start - drift_mode_start) / DRIFT_HALF) % 2 == 0 ? drift_sign[g] : -drift_sign[g];
+          drift_position[g] += direction * DRIFT_RATE * 12.0 * UI / 1.0e6;
+          drift_travel[g]   += DRIFT_RATE * 12.0 * UI / 1.0e6;
+          slip = $rtoi(drift_position[g]) - drift_applied[g];
+          drift_applied[g] += slip;
+        end
+
         // Move each transition by a random amount to close the eye
         for (int b = 11; b >= 0; b--) begin
           fork
@@ -639,7 +780,7 @@ module links_tb;
               #(shift) link_rx[g] = level;
             end
           join_none
-          #(UI);
+          #(b == 0 ? UI + slip : UI);
         end
         if (drifting && g == DRIFT_LINK && link_drift[g] < 300 && $urandom_range(0, 9) == 0) begin
           #1;
@@ -648,6 +789,21 @@ module links_tb;
       end
     end
   end
+
+  // Mark the oldest watched message that a record names as delivered
+  function automatic bit deliver(input logic [3:0] n, input logic [5:0] kind, input logic [35:0] key);
+    foreach (watch_queue[n][i]) begin
+      int id;
+      id = watch_queue[n][i];
+      if (message_kind[id] == kind && message_key[id] == key) begin
+        message_delivered[id] = 1'b1;
+        watch_queue[n].delete(i);
+        return 1'b1;
+      end
+    end
+    fail($sformatf("link %0d record type %0d key %h matches no message sent", n, kind, key));
+    return 1'b0;
+  endfunction
 
   // Check the record and reply outputs
   always @(posedge tx_clk) begin
@@ -671,20 +827,57 @@ module links_tb;
             if (ack_queue[rec_link].pop_front() == rec_data[35:4]) found = 1'b1;
             else begin
               acks_lost++;
-              if (traffic && !drifting) fail($sformatf("ACK lost on link %0d", rec_link));
+              if (traffic && !drifting && !keep_reports) fail($sformatf("ACK lost on link %0d", rec_link));
             end
           end
           check(found || drifting, $sformatf("unexpected ACK record from link %0d", rec_link));
           check(rec_data[3:0] == 4'(rec_link), "ACK record status wrong");
+          void'(deliver(rec_link, 6'h01, 36'(rec_data[35:4])));
         end else if (rec_type == RECORD_BUFFER) begin
           buffers_recorded++;
-          check(rec_data[11:0] == {8'(10 + rec_link), 4'h3}, "BUFFER record wrong");
+          void'(deliver(rec_link, 6'h02, 36'(rec_data[11:0])));
         end else begin
           fail("record of unknown type");
         end
       end
     end
   end
+
+  // Check that a link out of SYNC or scanning holds the card busy
+  logic [15:0] blind_delayed [2];
+  int          blind_checked = 0;
+  always @(posedge tx_clk) begin
+    logic [15:0] blind;
+    blind = ~link_sync | link_scanning;
+    if (!tx_rst && (blind & blind_delayed[0] & blind_delayed[1]) != '0) begin
+      blind_checked++;
+      check(card_busy, $sformatf("card not busy while links %h are out of SYNC or scanning",
+                                 blind & blind_delayed[0] & blind_delayed[1]));
+    end
+    blind_delayed[1] <= blind_delayed[0];
+    blind_delayed[0] <= blind;
+  end
+
+  // Keep the card's busy intervals of the drift run
+  longint drift_cycles = 0;
+  longint busy_cycles  = 0;
+  always @(posedge tx_clk) begin
+    if (drift_mode && !tx_rst) begin
+      drift_cycles++;
+      if (card_busy) busy_cycles++;
+      if (card_busy && card_busy_rise.size() == card_busy_fall.size()) card_busy_rise.push_back($time);
+      if (!card_busy && card_busy_rise.size() > card_busy_fall.size()) card_busy_fall.push_back($time);
+    end
+  end
+
+  function automatic bit card_busy_between(input longint first, input longint last);
+    foreach (card_busy_rise[i]) begin
+      longint fall;
+      fall = i < card_busy_fall.size() ? card_busy_fall[i] : 64'h7FFF_FFFF_FFFF;
+      if (card_busy_rise[i] <= last && fall >= first) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // Check that a probing link holds the card busy
   logic [15:0] probing_delayed [3];
@@ -697,91 +890,124 @@ module links_tb;
     end
   end
 
-  // Register access
-  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                                 output logic [31:0] read_data, output logic error);
-    @(posedge tx_clk);
-    reg_valid <= 1'b1;
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= data;
-    do @(posedge tx_clk); while (!reg_ready);
-    read_data = reg_rdata;
-    error     = reg_error;
-    reg_valid <= 1'b0;
-  endtask
-
-  task automatic wait_sync(input string what);
-    int waited;
-    waited = 0;
-    while (link_sync != 16'hFFFF && waited < 4000) begin
-      repeat (100) @(posedge tx_clk);
-      waited++;
-    end
-    check(link_sync == 16'hFFFF, $sformatf("%s: links in SYNC %h", what, link_sync));
-    $display("%0t %s: all return links in SYNC", $time, what);
-  endtask
-
-  // Issue a slow-control request to a random link
-  int requests_sent = 0;
-  int requests_refused = 0;
-  task automatic send_request();
-    int n;
-    logic [63:0] request;
-    n = $urandom_range(0, 15);
-    request = {8'(requests_sent), 8'd2, 16'($urandom), 32'($urandom)};
-    @(posedge tx_clk);
-    sc_req_valid <= 1'b1;
-    sc_req_link  <= 4'(n);
-    {sc_req_seq, sc_req_op, sc_req_addr, sc_req_data} <= request;
-    @(posedge tx_clk);
-    if (sc_req_ready) begin
-      request_queue[n].push_back(request);
-      requests_sent++;
-    end else begin
-      requests_refused++;
-    end
-    sc_req_valid <= 1'b0;
-  endtask
-
-  initial begin
+  // Return links drifting at DRIFT_RATE, reversing every DRIFT_HALF
+  // Every ACK and BUFFER message sent in the drift must reach the records,
+  // or the card must have counted its link busy while the message's frames
+  // arrived: its bit set in the REPORT busy mask of that heartbeat frame and
+  // card_busy high at the time.
+  task automatic drift_run();
     logic [31:0] value;
     logic        error;
+    int          interval;
+    int          delivered;
+    int          excused;
+    int          unjudged;
+    real         travel;
 
-    if ($test$plusargs("offset")) gearbox_offset = 1'b1;
+    if (!$value$plusargs("track_interval=%d", interval)) interval = 2000;
+    register_access(1'b1, REG_TRACK_INTERVAL, 32'(interval), value, error);
+    check(!error, "TRACK_INTERVAL write refused");
     for (int n = 0; n < 16; n++) begin
-      link_phase[n]  = $urandom_range(0, 12 * UI - 1);
-      link_drift[n]  = 0;
-      busy_until[n]  = 0;
-      return_ack[n]  = 1'b0;
-      return_busy[n] = 1'b0;
+      drift_sign[n]     = $urandom_range(0, 1) ? 1 : -1;
+      drift_position[n] = 0.0;
+      drift_applied[n]  = 0;
+      drift_travel[n]   = 0.0;
+      ack_queue[n].delete();
     end
+    traffic = 1'b1;
+    drift_mode_start = $time;
+    drift_mode = 1'b1;
+    keep_reports = 1'b1;
+    $display("%0t drift of %0d ps/us on every return link, reversing every %0d us, TRACK_INTERVAL %0d", $time,
+             DRIFT_RATE, DRIFT_HALF / 1_000_000, interval);
+    while ($time < drift_mode_start + DRIFT_TIME) begin
+      repeat (6000) @(posedge tx_clk);
+      $display("%0t drift: link 0 moved %0d ps, links in SYNC %h, scanning %h, probing %h, %0d messages sent",
+               $time, drift_applied[0], link_sync, link_scanning, dut.link_probing, message_watched.size());
+    end
+    drift_mode = 1'b0;
 
-    $display("%0t reset", $time);
-    repeat (10) @(posedge tx_clk);
-    tx_rst <= 1'b0;
+    // Wait for the REPORTs of the last heartbeat frames
+    repeat (6 * ORBIT_LENGTH * 3) @(posedge tx_clk);
 
-    // Bring up the return links
-    wait_sync("bring-up");
-    // The pad and delay-line offsets of the models are unknown here, so
-    // check the tap against the edges that the scan found and the eye width
-    // against the jitter that closes the eye
-    for (int n = 0; n < 16; n++) begin
-      int tap;
-      int left;
-      int right;
-      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(LINK_EYE), '0, value, error);
-      tap   = int'(value[22:16]);
-      right = int'(value[14:8]);
-      left  = int'(value[6:0]);
-      check(2 * tap >= left + right - 2 && 2 * tap <= left + right + 2,
-            $sformatf("link %0d tap %0d not centred between %0d and %0d", n, tap, left, right));
-      if (left != 0 && right != 127) begin
-        check(right - left - 1 >= (UI - 2 * JITTER) / 25 - 6 && right - left - 1 <= (UI - 2 * JITTER) / 25 + 12,
-              $sformatf("link %0d eye from %0d to %0d", n, left, right));
+    delivered = 0;
+    excused   = 0;
+    unjudged  = 0;
+    foreach (message_watched[i]) begin
+      int     id;
+      int     n;
+      longint first;
+      longint last;
+      bit     reported;
+      bit     busy_bit;
+      id = message_watched[i];
+      n  = message_link[id];
+      if (message_first[id] < 0) continue;
+      first = message_first[id];
+      last  = message_last[id] + 12 * UI + REACTION;
+
+      if (message_delivered.exists(id)) begin
+        delivered++;
+        if (message_kind[id] == 6'h01 && report_ack_mask.exists(int'(message_key[id])))
+          check(report_ack_mask[int'(message_key[id])][n],
+                $sformatf("link %0d ACK for orbit %0d recorded but missing from its REPORT", n, message_key[id]));
+        continue;
       end
+
+      // the heartbeat frames in which the message's frames arrived
+      reported = 1'b0;
+      busy_bit = 1'b0;
+      foreach (orbit_start[orbit]) begin
+        if (orbit_start[orbit] > last || !orbit_start.exists(orbit + 1) || orbit_start[orbit + 1] <= first) continue;
+        if (report_busy_mask.exists(orbit)) begin
+          reported = 1'b1;
+          if (report_busy_mask[orbit][n]) busy_bit = 1'b1;
+        end
+      end
+      if (!reported) begin
+        unjudged++;
+        fail($sformatf("link %0d %s sent at %0t lost, and no REPORT covers it", n,
+                       message_kind[id] == 6'h01 ? "ACK" : "BUFFER", first));
+        continue;
+      end
+      if (busy_bit && card_busy_between(first, last)) begin
+        excused++;
+      end else begin
+        fail($sformatf("link %0d %s sent from %0t to %0t lost while the link was not counted busy (busy mask %b, card_busy %b)",
+                       n, message_kind[id] == 6'h01 ? "ACK" : "BUFFER", message_first[id], message_last[id],
+                       busy_bit, card_busy_between(first, last)));
+      end
+      if (message_kind[id] == 6'h01 && report_ack_mask.exists(int'(message_key[id])))
+        check(!report_ack_mask[int'(message_key[id])][n],
+              $sformatf("link %0d ACK for orbit %0d reported but never recorded", n, message_key[id]));
     end
-    $display("%0t taps checked against the eye edges", $time);
+
+    travel = 0.0;
+    for (int n = 0; n < 16; n++) if (drift_travel[n] > travel) travel = drift_travel[n];
+    check(travel > real'(UI), $sformatf("return links drifted only %0.0f ps", travel));
+    check(message_watched.size() > 16 * 20, $sformatf("only %0d messages sent in the drift", message_watched.size()));
+    for (int n = 0; n < 16; n++) begin
+      int scans;
+      int probes;
+      int losses;
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_SCAN), '0, value, error);
+      scans = int'(value);
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_PROBE), '0, value, error);
+      probes = int'(value);
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_SYNC_LOSS), '0, value, error);
+      losses = int'(value);
+      $display("%0t link %0d: moved %0d ps, %0d scans, %0d probes, %0d SYNC losses", $time, n, drift_applied[n],
+               scans, probes, losses);
+    end
+    $display("%0t drift done: %0.0f ps of drift, card busy %0d%% of the time, %0d messages, %0d delivered, %0d lost while busy, %0d busy bits and %0d blind cycles checked",
+             $time, travel, drift_cycles == 0 ? 0 : int'(100 * busy_cycles / drift_cycles), message_watched.size(),
+             delivered, excused, busy_bits_checked, blind_checked);
+  endtask
+
+  // Traffic, errors, requests, slow drift on one link, a tx reset and a stop
+  task automatic standard_run();
+    logic [31:0] value;
+    logic        error;
 
     // Run traffic
     for (int n = 0; n < 16; n++) ack_queue[n].delete();
@@ -798,6 +1024,22 @@ module links_tb;
     repeat (100) @(posedge tx_clk);
     $display("%0t traffic done: %0d accepted, %0d rejected, worst reaction %0d ps, %0d busy bits checked",
              $time, accepted_total, rejected_total, worst_reaction, busy_bits_checked);
+
+    // Compare the throttle counters with no code in flight
+    codes_paused = 1'b1;
+    while (tx_bunch != 12'd100) @(posedge tx_clk);
+    register_access(1'b0, REG_ACCEPTED_COUNT, '0, value, error);
+    check(!error && value == 32'(codes_accepted),
+          $sformatf("ACCEPTED_COUNT %0d, %0d codes accepted", value, codes_accepted));
+    register_access(1'b0, REG_REJECTED_COUNT, '0, value, error);
+    check(!error && value == 32'(codes_rejected),
+          $sformatf("REJECTED_COUNT %0d, %0d codes rejected", value, codes_rejected));
+    codes_paused = 1'b0;
+    check(throttle_checked > 5000 && codes_accepted > 100 && codes_rejected > 10,
+          $sformatf("throttle judged on %0d BX, %0d codes accepted and %0d rejected", throttle_checked,
+                    codes_accepted, codes_rejected));
+    $display("%0t throttle: %0d BX judged, %0d codes accepted, %0d rejected, counters match", $time,
+             throttle_checked, codes_accepted, codes_rejected);
     for (int n = 0; n < 16; n++) begin
       register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_CORRECTED), '0, value, error);
       check(value == 32'(singles_injected[n]), $sformatf("link %0d corrected %0d, injected %0d", n, value, singles_injected[n]));
@@ -867,9 +1109,11 @@ module links_tb;
       fe_ready[n] = 1'b0;
     end
     @(posedge tx_clk);
+    throttle_from = 64'h7FFF_FFFF_FFFF;
     tx_rst <= 1'b1;
     repeat (5) @(posedge tx_clk);
     tx_rst <= 1'b0;
+    throttle_from = $time;
     register_access(1'b0, REG_LINK_ENABLE, '0, value, error);
     check(value == 32'h0000_FFFF && !error, "register access right after reset");
     check(card_busy, "card not busy after reset");
@@ -885,6 +1129,98 @@ module links_tb;
     wait_sync("after the links ran again");
     register_access(1'b0, REG_LINK_BASE + 12'(COUNT_SCAN), '0, value, error);
     check(value == 2, $sformatf("link 0 counted %0d scans since reset", value));
+
+  endtask
+
+  // Register access
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output logic error);
+    @(posedge tx_clk);
+    reg_valid <= 1'b1;
+    reg_write <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    do @(posedge tx_clk); while (!reg_ready);
+    read_data = reg_rdata;
+    error     = reg_error;
+    reg_valid <= 1'b0;
+  endtask
+
+  task automatic wait_sync(input string what);
+    int waited;
+    waited = 0;
+    while (link_sync != 16'hFFFF && waited < 4000) begin
+      repeat (100) @(posedge tx_clk);
+      waited++;
+    end
+    check(link_sync == 16'hFFFF, $sformatf("%s: links in SYNC %h", what, link_sync));
+    $display("%0t %s: all return links in SYNC", $time, what);
+  endtask
+
+  // Issue a slow-control request to a random link
+  int requests_sent = 0;
+  int requests_refused = 0;
+  task automatic send_request();
+    int n;
+    logic [63:0] request;
+    n = $urandom_range(0, 15);
+    request = {8'(requests_sent), 8'd2, 16'($urandom), 32'($urandom)};
+    @(posedge tx_clk);
+    sc_req_valid <= 1'b1;
+    sc_req_link  <= 4'(n);
+    {sc_req_seq, sc_req_op, sc_req_addr, sc_req_data} <= request;
+    @(posedge tx_clk);
+    if (sc_req_ready) begin
+      request_queue[n].push_back(request);
+      requests_sent++;
+    end else begin
+      requests_refused++;
+    end
+    sc_req_valid <= 1'b0;
+  endtask
+
+  initial begin
+    logic [31:0] value;
+    logic        error;
+
+    if ($test$plusargs("offset")) gearbox_offset = 1'b1;
+    for (int n = 0; n < 16; n++) begin
+      link_phase[n]  = $urandom_range(0, 12 * UI - 1);
+      link_drift[n]  = 0;
+      busy_until[n]  = 0;
+      return_ack[n]  = 1'b0;
+      return_busy[n] = 1'b0;
+    end
+
+    $display("%0t reset", $time);
+    repeat (10) @(posedge tx_clk);
+    tx_rst <= 1'b0;
+    throttle_from = $time;
+
+    // Bring up the return links
+    wait_sync("bring-up");
+    // The pad and delay-line offsets of the models are unknown here, so
+    // check the tap against the edges that the scan found and the eye width
+    // against the jitter that closes the eye
+    for (int n = 0; n < 16; n++) begin
+      int tap;
+      int left;
+      int right;
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(LINK_EYE), '0, value, error);
+      tap   = int'(value[22:16]);
+      right = int'(value[14:8]);
+      left  = int'(value[6:0]);
+      check(2 * tap >= left + right - 2 && 2 * tap <= left + right + 2,
+            $sformatf("link %0d tap %0d not centred between %0d and %0d", n, tap, left, right));
+      if (left != 0 && right != 127) begin
+        check(right - left - 1 >= (UI - 2 * JITTER) / 25 - 6 && right - left - 1 <= (UI - 2 * JITTER) / 25 + 12,
+              $sformatf("link %0d eye from %0d to %0d", n, left, right));
+      end
+    end
+    $display("%0t taps checked against the eye edges", $time);
+
+    if ($test$plusargs("drift")) drift_run();
+    else                         standard_run();
 
     $display("%0t %0d reports, %0d replies, %0d ACK records, %0d BUFFER records", $time,
              reports_seen, replies_seen, acks_recorded, buffers_recorded);

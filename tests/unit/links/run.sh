@@ -4,6 +4,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 models=${ECP5_MODELS:-$root/sim/ecp5}
+rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-$root/build/links_tb}
 
 # Take the primitive models from their file list when there is one
@@ -16,20 +17,22 @@ else
   exit 1
 fi
 
-echo "links_tb: building in $build"
+echo "links_tb: building $rtl in $build"
 mkdir -p "$build"
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style \
   --Mdir "$build" -o links_tb --top-module links_tb \
-  -I"$root/rtl" "${model_files[@]}" \
-  "$root/rtl/link_pkg.sv" "$root/rtl/link_gearbox.sv" "$root/rtl/return_buffers.sv" \
-  "$root/rtl/link_framer.sv" "$root/rtl/return_aligner.sv" "$root/rtl/return_decode.sv" \
-  "$root/rtl/busy_throttle.sv" "$root/rtl/upstream_framer.sv" "$root/rtl/ttc_links.sv" \
+  -I"$rtl" "${model_files[@]}" \
+  "$rtl/link_pkg.sv" "$rtl/link_gearbox.sv" "$rtl/return_buffers.sv" \
+  "$rtl/link_framer.sv" "$rtl/return_aligner.sv" "$rtl/return_decode.sv" \
+  "$rtl/busy_throttle.sv" "$rtl/upstream_framer.sv" "$rtl/ttc_links.sv" \
   "$root/tests/unit/links/links_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; exit 1; }
 
-# Run one seed with each gearbox offset
+# Run one seed with each gearbox offset, and one with drifting return links
+runs=("1" "2 +offset" "3 +drift")
+[ -n "${RUN_ONLY:-}" ] && runs=("$RUN_ONLY")
 status=0
-for run in "1" "2 +offset"; do
+for run in "${runs[@]}"; do
   set -- $run
   echo "links_tb: seed $1 ${2:-}"
   "$build/links_tb" +verilator+seed+"$1" +ttc_seed="$1" ${2:-} | tee "$build/seed$1.log" | grep -E "^[0-9]+ [a-z]|ERROR|passed"
