@@ -3,8 +3,9 @@
 SHELL      := /bin/bash
 BUILD      ?= build
 SEED       ?= 1
-JOBS       ?= $(shell nproc)
+JOBS       ?= 2
 TB_JOBS    ?= 4
+TB_BUILD_JOBS ?= $(TB_JOBS)
 
 RTL_PKG    := $(sort $(wildcard rtl/*_pkg.sv))
 RTL_SRC    := $(RTL_PKG) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
@@ -15,14 +16,56 @@ ECP5_CELLS := $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
 export TMPDIR := /tmp
 
-.PHONY: ci lint lint-verilator lint-slang model-lib model-test prims-test unit-test tb \
-        synth pack constraints-check faults model pnr pnr-seeds clean
+.DELETE_ON_ERROR:
 
-# CI test set
-CI_STAGES  := lint constraints-check model-test prims-test unit-test tb synth pack faults
+.PHONY: ci lint lint-verilator lint-slang model-lib model-test prims-test unit-test unit-rx unit-links tb \
+        script-tests synth pack constraints-check faults coverage model pnr pnr-seeds clean
 
-ci: $(CI_STAGES)
-	@echo "ci: $(words $(CI_STAGES)) passed, 0 failed"
+# CI test set, run side by side with one log per stage
+CI_STAGES  := lint constraints-check script-tests model-test prims-test unit-test tb synth pack faults
+CI_LOG     := $(BUILD)/ci
+
+# Core split of CI, for 4 cores: most go to the top-level testbench, the rest to the stages beside it
+CI_SPLIT   := JOBS=2 TB_JOBS=4 FAULT_ROWS=2 FAULT_TB_JOBS=1
+
+ci:
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@$(MAKE) --no-print-directory -j $(words $(CI_STAGES)) $(addprefix ci-,$(CI_STAGES)) $(CI_SPLIT)
+	@passed=0; failed=0; \
+	for stage in $(CI_STAGES); do \
+	  if [ "$$(cat $(CI_LOG)/$$stage.result 2>/dev/null)" = passed ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$stage failed, log $(CI_LOG)/$$stage.log"; \
+	  fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Order the stages that share a build
+ci-tb ci-faults: ci-model-test
+ci-faults: ci-unit-test
+ci-pack: ci-synth
+CI_NEEDS_pack := synth
+
+# Run one stage into its log and report its result; a stage that cannot start counts as failed
+$(addprefix ci-,$(CI_STAGES)): ci-%:
+	@echo "ci: $* started"
+	@start=$$SECONDS; \
+	for need in $(CI_NEEDS_$*); do \
+	  if [ "$$(cat $(CI_LOG)/$$need.result 2>/dev/null)" != passed ]; then \
+	    echo "ci: $* not run, since $$need failed" | tee $(CI_LOG)/$*.log; echo failed > $(CI_LOG)/$*.result; exit 0; \
+	  fi; \
+	done; \
+	if $(MAKE) --no-print-directory $* > $(CI_LOG)/$*.log 2>&1; then \
+	  echo passed > $(CI_LOG)/$*.result; \
+	  echo "ci: $* passed in $$((SECONDS - start)) s $$(grep -oE '[0-9]+ (tests |scenarios )?passed, [0-9]+ failed' $(CI_LOG)/$*.log | tail -1 | sed 's/.*/(&)/')"; \
+	else \
+	  echo failed > $(CI_LOG)/$*.result; \
+	  echo "ci: $* FAILED in $$((SECONDS - start)) s, last lines of $(CI_LOG)/$*.log:"; \
+	  tail -n 25 $(CI_LOG)/$*.log | sed 's/^/  $*: /'; \
+	fi
 
 # Lint
 lint: lint-verilator lint-slang
@@ -58,16 +101,33 @@ prims-test:
 	bash tests/primitives/run.sh $(BUILD)/prims
 
 # Unit testbenches
-unit-test:
-	@echo "== unit testbenches: downlink unit and link block"
+unit-test: unit-rx unit-links
+
+unit-rx:
+	@echo "== unit testbench: downlink unit"
 	WORK_DIR=$(abspath $(BUILD))/unit_rx JOBS=$(JOBS) bash tests/unit/rx/run.sh
+
+unit-links:
+	@echo "== unit testbench: link block"
 	BUILD_DIR=$(abspath $(BUILD))/unit_links bash tests/unit/links/run.sh
 
-# Top-level testbench
-tb: model-lib
+# Top-level testbench; a planted-fault copy passes MODEL_LIB and TB_STOP
+MODEL_LIB  ?=
+TB_MODEL   := $(or $(MODEL_LIB),$(abspath $(BUILD))/model)
+TB_KNOWN   := tests/cases/tb/known_failures.txt
+
+# Start the longest cases first so that they do not run on alone at the end
+TB_FIRST   := clock-loss,resets,sequence,sequence-slow
+
+tb: $(if $(MODEL_LIB),,model-lib)
 	@echo "== top-level testbench (CI set)"
-	python3 scripts/tb_gate.py tests/cases/tb/known_failures.txt -- \
-	  bash tb/run.sh --build $(abspath $(BUILD))/tb --model $(abspath $(BUILD))/model --set ci --jobs $(TB_JOBS)
+	python3 scripts/tb_gate.py $(TB_KNOWN) -- \
+	  bash tb/run.sh --build $(abspath $(BUILD))/tb --model $(TB_MODEL) --model-ready --set ci --jobs $(TB_JOBS) \
+	  --build-jobs $(TB_BUILD_JOBS) $(if $(TB_STOP),--stop-at-failure $(TB_KNOWN),--first $(TB_FIRST))
+
+# Checks of the CI scripts on good and bad inputs
+script-tests:
+	bash scripts/test_ci_scripts.sh $(abspath $(BUILD))/script_tests
 
 # Synthesis and packing
 synth: $(BUILD)/synth/$(TOP).json
@@ -83,10 +143,28 @@ pack: synth
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json $(BUILD)/synth/$(TOP).json \
 	  --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
 
-# Planted faults
-faults:
+# Planted faults, rows side by side; a unit testbench that never reads the faulty file is skipped
+FAULT_ROWS    ?= 1
+FAULT_TB_JOBS ?= 2
+
+faults: model-lib
 	@echo "== planted-fault check"
-	python3 scripts/planted_faults.py check --table tests/cases/planted_faults.tsv --build $(BUILD)/faults
+	python3 scripts/planted_faults.py check --table tests/cases/planted_faults.tsv --build $(BUILD)/faults \
+	  --model-build $(BUILD)/model --rows $(FAULT_ROWS) --jobs $(JOBS) --tb-jobs $(FAULT_TB_JOBS) \
+	  --inputs unit-rx=$(BUILD)/unit_rx/obj/Vrx_unit_tb__ver.d --inputs unit-links=$(BUILD)/unit_links/Vlinks_tb__ver.d
+
+# Line coverage of the top-level testbench, CI set (outside CI)
+coverage: model-lib
+	@echo "== line coverage: top-level testbench, CI set"
+	@gate=0; \
+	python3 scripts/tb_gate.py $(TB_KNOWN) -- \
+	  bash tb/run.sh --build $(abspath $(BUILD))/coverage --model $(TB_MODEL) --model-ready --set ci \
+	  --jobs $(TB_JOBS) --first $(TB_FIRST) --coverage || gate=$$?; \
+	report=0; \
+	python3 scripts/coverage_report.py --cases tests/cases/tb/ci.txt --data $(BUILD)/coverage/logs \
+	  --output $(BUILD)/coverage/report.md || report=$$?; \
+	echo "coverage: testbench gate exit $$gate, report exit $$report"; \
+	[ $$gate -eq 0 ] && [ $$report -eq 0 ]
 
 # Murphi models (outside CI)
 model:

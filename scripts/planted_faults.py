@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Planted-fault check: draw faults into a table, then show that CI's checks catch each."""
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -8,6 +9,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 # Fault operators, fixed: name -> (pattern, replacement function)
@@ -30,7 +32,7 @@ LPF_OPERATORS = ["lpf_half_freq", "lpf_lvcmos", "lpf_drop_locate"]
 
 # Checks that CI runs on a faulty copy, cheapest first, by kind of file
 STAGES = {
-    "rtl": ["lint", "unit-test", "tb", "pack"],
+    "rtl": ["lint", "unit-rx", "unit-links", "tb", "pack"],
     "lpf": ["constraints-check", "pack"],
 }
 FIELDS = ["id", "file", "line", "operator", "original", "faulty"]
@@ -108,6 +110,85 @@ def apply_fault(root, row):
     open(path, "w").write("\n".join(lines))
 
 
+def read_inputs(path):
+    """Source files named in a Verilator dependency list."""
+    text = open(path).read().replace("\\\n", " ")
+    _, _, sources = text.partition(":")
+    return [name for name in sources.split() if name.endswith((".sv", ".v", ".svh", ".vh"))]
+
+
+def skip_reason(row, stage, inputs, files):
+    """A stage whose clean build did not read the faulty file gives the clean result, which CI checks already."""
+    if stage not in inputs:
+        return None
+    path = inputs[stage]
+    if not os.path.isfile(path):
+        return None
+
+    # Trust only a list made after the last change to the sources and unit testbenches
+    built = os.path.getmtime(path)
+    watched = [name for name in files if name.startswith(("rtl/", "sim/", "tests/unit/")) or name == "Makefile"]
+    if any(os.path.getmtime(name) > built for name in watched if os.path.isfile(name)):
+        return None
+    names = read_inputs(path)
+    if not names:
+        raise SystemExit(f"planted_faults: no source files in the dependency list {path}")
+    if any(name.endswith("/" + row["file"]) for name in names):
+        return None
+    return f"{row['file']} is not among its {len(names)} inputs in {path}"
+
+
+def copy_tree(root, files):
+    shutil.rmtree(root, ignore_errors=True)
+    for name in files:
+        if os.path.isfile(name):
+            os.makedirs(os.path.dirname(os.path.join(root, name)) or root, exist_ok=True)
+            shutil.copy2(name, os.path.join(root, name))
+
+
+def run_row(row, args, files, inputs, print_lock):
+    def say(text):
+        with print_lock:
+            print(f"fault {row['id']}: {text}", flush=True)
+
+    root = os.path.abspath(os.path.join(args.build, "row" + row["id"]))
+    copy_tree(root, files)
+    apply_fault(root, row)
+    say(f"{row['file']}:{row['line']} {row['operator']}")
+    say(f"  - {row['original'].strip()}")
+    say(f"  + {row['faulty'].strip()}")
+    os.makedirs(os.path.join(root, "build"), exist_ok=True)
+
+    # Take the clean tree's reference model, since no fault touches model/
+    variables = ["BUILD=build", "TB_STOP=1", f"JOBS={args.jobs}", f"TB_BUILD_JOBS={args.jobs}",
+                 f"TB_JOBS={args.tb_jobs}"]
+    if args.model_build:
+        variables.append("MODEL_LIB=" + os.path.abspath(args.model_build))
+
+    for stage in STAGES[kind_of(row["file"])]:
+        reason = skip_reason(row, stage, inputs, files)
+        if reason:
+            say(f"{stage}: skipped, {reason}")
+            continue
+        start = time.time()
+        result = subprocess.run(["make", "-C", root, "--no-print-directory", stage] + variables,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        log = os.path.join(root, f"{stage}.log")
+        open(log, "w").write(result.stdout)
+        say(f"{stage}: exit {result.returncode} ({time.time() - start:.0f} s), log {log}")
+        if "No rule to make target" in result.stdout:
+            raise SystemExit(f"planted_faults: the Makefile has no stage {stage}, see {log}")
+        if result.returncode != 0:
+            shown = [line for line in result.stdout.splitlines()
+                     if line.startswith(("== stop:", "tb_gate: UNEXPECTED", "FAIL", "failed:"))]
+            for line in shown[:6]:
+                say(f"  {line}")
+            say(f"caught by {stage}")
+            return True
+    say("MISSED: no check failed")
+    return False
+
+
 def check(args):
     if not os.path.exists(args.table):
         print(f"planted_faults: table {args.table} missing")
@@ -116,38 +197,23 @@ def check(args):
     if len(rows) < 3 or not any(kind_of(r["file"]) == "lpf" for r in rows):
         print("planted_faults: the table needs at least three rows, one in the constraints or flow")
         sys.exit(2)
+    if args.model_build and not os.path.isfile(os.path.join(args.model_build, "libttcmodel.a")):
+        print(f"planted_faults: no reference model library in {args.model_build}")
+        sys.exit(2)
+    inputs = {}
+    for entry in args.inputs:
+        stage, _, path = entry.partition("=")
+        inputs[stage] = os.path.abspath(path)
     files = subprocess.run(["git", "ls-files"], capture_output=True, text=True, check=True).stdout.split()
-    model_build = os.path.abspath(args.model_build) if args.model_build else None
-    caught = missed = 0
-    for row in rows:
-        root = os.path.abspath(os.path.join(args.build, "row" + row["id"]))
-        shutil.rmtree(root, ignore_errors=True)
-        for name in files:
-            if os.path.isfile(name):
-                os.makedirs(os.path.dirname(os.path.join(root, name)) or root, exist_ok=True)
-                shutil.copy2(name, os.path.join(root, name))
-        apply_fault(root, row)
-        print(f"fault {row['id']}: {row['file']}:{row['line']} {row['operator']}", flush=True)
-        print(f"  - {row['original'].strip()}\n  + {row['faulty'].strip()}", flush=True)
-        os.makedirs(os.path.join(root, "build"), exist_ok=True)
-        if model_build and os.path.isdir(model_build):
-            os.symlink(model_build, os.path.join(root, "build", "model"))
-        detected = None
-        for stage in STAGES[kind_of(row["file"])]:
-            start = time.time()
-            result = subprocess.run(["make", "-C", root, stage, "BUILD=build"], capture_output=True, text=True)
-            log = os.path.join(root, f"{stage}.log")
-            open(log, "w").write(result.stdout + result.stderr)
-            print(f"  {stage}: exit {result.returncode} ({time.time() - start:.0f} s)", flush=True)
-            if result.returncode != 0:
-                detected = stage
-                break
-        if detected:
-            caught += 1
-            print(f"  caught by {detected}")
-        else:
-            missed += 1
-            print("  MISSED: no check failed")
+
+    # Run the rows side by side; each one stops at its first failing check
+    print(f"planted_faults: {len(rows)} rows, {args.rows} at a time", flush=True)
+    print_lock = threading.Lock()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.rows) as pool:
+        futures = [pool.submit(run_row, row, args, files, inputs, print_lock) for row in rows]
+        results = [future.result() for future in futures]
+    caught = sum(results)
+    missed = len(results) - caught
     print(f"faults: {caught} passed, {missed} failed")
     sys.exit(1 if missed else 0)
 
@@ -164,6 +230,10 @@ def main():
     checking.add_argument("--table", required=True)
     checking.add_argument("--build", required=True)
     checking.add_argument("--model-build")
+    checking.add_argument("--rows", type=int, default=1)
+    checking.add_argument("--jobs", type=int, default=2)
+    checking.add_argument("--tb-jobs", type=int, default=2)
+    checking.add_argument("--inputs", action="append", default=[], metavar="STAGE=DEPFILE")
     args = parser.parse_args()
     draw(args) if args.command == "draw" else check(args)
 

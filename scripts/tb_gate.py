@@ -18,13 +18,16 @@ def main():
             known[label] = reason.strip()
 
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    failed, closing = set(), None
+    failed, stopped, closing = set(), set(), None
     for line in process.stdout:
         sys.stdout.write(line)
         sys.stdout.flush()
         match = re.match(r"failed: (\S+)", line)
         if match:
             failed.add(match.group(1))
+        match = re.match(r"stopped: (\S+)", line)
+        if match:
+            stopped.add(match.group(1))
         match = re.match(r"(\d+) passed, (\d+) failed", line.strip())
         if match:
             closing = (int(match.group(1)), int(match.group(2)))
@@ -41,16 +44,23 @@ def main():
         sys.exit(2)
 
     unexpected = sorted(failed - set(known))
-    fixed = sorted(set(known) - failed)
+    if stopped and not unexpected:
+        print(f"tb_gate: {len(stopped)} cases were stopped but no case failed unexpectedly")
+        sys.exit(2)
+
+    # A known failure that was stopped before it failed has not shown that it passes.
+    fixed = sorted(set(known) - failed - stopped)
     for label in sorted(failed & set(known)):
         print(f"tb_gate: known failure {label}: {known[label]}")
     for label in fixed:
         print(f"tb_gate: {label} is listed as failing but passed; take it off the list")
     for label in unexpected:
         print(f"tb_gate: UNEXPECTED failure {label}")
+    for label in sorted(stopped):
+        print(f"tb_gate: {label} stopped after the first unexpected failure")
     print(f"tb_gate: {closing[0]} scenarios passed, {closing[1]} failed; cases: "
           f"{len(failed & set(known))} known failures, {len(unexpected)} unexpected failures, "
-          f"{len(fixed)} listed but passing")
+          f"{len(fixed)} listed but passing, {len(stopped)} stopped")
     sys.exit(1 if unexpected or fixed else 0)
 
 

@@ -5,11 +5,16 @@ set -u -o pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=$root/build/tb
 model=""
+model_ready=0
 set_name=ci
 jobs=4
+build_jobs=""
 only=""
 rtl_dir=$root/rtl
 prims_dir=$root/sim/ecp5
+stop_list=""
+first=""
+coverage=0
 trace=()
 extra=()
 
@@ -17,11 +22,16 @@ while [ $# -gt 0 ]; do
   case $1 in
     --build) build=$2; shift 2 ;;
     --model) model=$2; shift 2 ;;
+    --model-ready) model_ready=1; shift ;;
     --set) set_name=$2; shift 2 ;;
     --jobs) jobs=$2; shift 2 ;;
+    --build-jobs) build_jobs=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
     --rtl) rtl_dir=$2; shift 2 ;;
     --prims) prims_dir=$2; shift 2 ;;
+    --stop-at-failure) stop_list=$2; shift 2 ;;
+    --first) first=$2; shift 2 ;;
+    --coverage) coverage=1; shift ;;
     --trace) trace=(--trace -CFLAGS -DTB_TRACE); shift ;;
     --) shift; extra=("$@"); break ;;
     *) echo "run.sh: unknown option $1" >&2; exit 2 ;;
@@ -35,16 +45,38 @@ mkdir -p "$model"
 model=$(cd "$model" && pwd)
 cases=$root/tests/cases/tb/$set_name.txt
 
-for tool in verilator cmake g++ make; do
-  command -v $tool >/dev/null || { echo "run.sh: $tool not found" >&2; exit 1; }
+for tool in verilator cmake g++ make stdbuf; do
+  command -v $tool >/dev/null || { echo "run.sh: $tool not found" >&2; echo "0 passed, 1 failed"; exit 1; }
 done
-[ -f "$cases" ] || { echo "run.sh: no case list $cases" >&2; exit 1; }
-[ -f "$rtl_dir/ttc_top.sv" ] || { echo "run.sh: $rtl_dir/ttc_top.sv not found" >&2; exit 1; }
+[ -f "$cases" ] || { echo "run.sh: no case list $cases" >&2; echo "0 passed, 1 failed"; exit 1; }
+[ -f "$rtl_dir/ttc_top.sv" ] || { echo "run.sh: $rtl_dir/ttc_top.sv not found" >&2; echo "0 passed, 1 failed"; exit 1; }
+if [ -n "$stop_list" ] && [ ! -f "$stop_list" ]; then
+  echo "run.sh: no known-failure list $stop_list" >&2
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 
 # Bring the reference model up to date, since a stale library checks against old frames
-echo "== reference model into $model"
-cmake -S "$root/model" -B "$model" -DCMAKE_BUILD_TYPE=Release >/dev/null || exit 1
-cmake --build "$model" -j "$jobs" --target ttcmodel || exit 1
+if [ $model_ready -eq 1 ]; then
+  echo "== reference model from $model, built by the caller"
+else
+  echo "== reference model into $model"
+  cmake -S "$root/model" -B "$model" -DCMAKE_BUILD_TYPE=Release >/dev/null || exit 1
+  cmake --build "$model" -j "$jobs" --target ttcmodel || exit 1
+fi
+if [ ! -f "$model/libttcmodel.a" ]; then
+  echo "run.sh: no reference model library in $model" >&2
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+# Line coverage writes its counts from a final block bound into the top level
+coverage_args=()
+coverage_files=()
+if [ $coverage -eq 1 ]; then
+  coverage_args=(--coverage-line)
+  coverage_files=("$root/tb/coverage_write.sv")
+fi
 
 # Verilate the top level with the primitive models
 echo "== verilator: ttc_top with sim/ecp5 into $build/obj"
@@ -54,14 +86,15 @@ else
   prims=$(ls "$prims_dir"/*_pkg.sv; ls "$prims_dir"/*.sv | grep -v '_pkg\.sv$')
 fi
 rtl=$(ls "$rtl_dir"/*_pkg.sv 2>/dev/null; ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
-verilator --cc --exe --build --timing --vpi --assert -j "$jobs" "${trace[@]}" \
+build_start=$SECONDS
+verilator --cc --exe --build --timing --vpi --assert -j "${build_jobs:-$jobs}" "${trace[@]}" "${coverage_args[@]}" \
   --timescale 1ps/1ps --top-module ttc_top -Wno-fatal -Wno-lint -Wno-style \
   -I"$prims_dir" -I"$rtl_dir" \
   -CFLAGS "-O2 -std=c++17 -I$root/model/include -I$root/tb" \
   -LDFLAGS "$model/libttcmodel.a" \
   -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
   -Mdir "$build/obj" -o ttc_tb \
-  "$root/tb/verilator.vlt" $prims $rtl \
+  "$root/tb/verilator.vlt" $prims $rtl "${coverage_files[@]}" \
   "$root"/tb/*.cpp > "$build/verilator.log" 2>&1
 status=$?
 grep -E '%(Error|Warning-(WIDTH|MULTIDRIVEN|LATCH|COMBDLY))' "$build/verilator.log" | head -20
@@ -71,10 +104,12 @@ if [ $status -ne 0 ] || [ ! -x "$build/obj/ttc_tb" ]; then
   echo "0 passed, 1 failed"
   exit 1
 fi
+echo "== built in $((SECONDS - build_start)) s"
 
 # Run every case of the set, a few at a time
 mkdir -p "$build/logs"
-rm -f "$build"/logs/*.log "$build"/logs/*.status "$build"/logs/*.args
+rm -f "$build"/logs/*.log "$build"/logs/*.status "$build"/logs/*.args "$build"/logs/*.pid "$build"/logs/*.dat \
+  "$build/logs/stop"
 labels=()
 while read -r label arguments; do
   case $label in ''|'#'*) continue ;; esac
@@ -85,14 +120,52 @@ done < "$cases"
 [ ${#labels[@]} -gt 0 ] || { echo "run.sh: no case selected"; echo "0 passed, 1 failed"; exit 1; }
 echo "== ${#labels[@]} cases from $set_name, $jobs at a time"
 
+# Labels whose failure does not stop the run
+known=" "
+if [ -n "$stop_list" ]; then
+  while read -r label _; do
+    case $label in ''|'#'*) continue ;; esac
+    known="$known$label "
+  done < "$stop_list"
+  echo "== stopping every case at the first failure of a case not listed in $stop_list"
+fi
+
+# Start the named cases first, and known failures last when a failure stops the run
+ordered=()
+for label in ${first//,/ }; do
+  if [[ " ${labels[*]} " == *" $label "* ]]; then
+    ordered+=("$label")
+  else
+    echo "run.sh: --first names $label, which is not in the set"
+  fi
+done
+for pass in other known; do
+  for label in "${labels[@]}"; do
+    [[ " ${ordered[*]} " == *" $label "* ]] && continue
+    if [[ $known == *" $label "* ]]; then [ $pass = known ] || continue; else [ $pass = other ] || continue; fi
+    ordered+=("$label")
+  done
+done
+labels=("${ordered[@]}")
+
 run_case() {
   local label=$1
   local args
   read -r -a args < "$build/logs/$label.args"
+  if [ $coverage -eq 1 ]; then
+    args+=("+verilator+coverage+file+$build/logs/$label.dat")
+  fi
   local start=$SECONDS
   echo "-- $label: started"
-  timeout "${TB_CASE_TIMEOUT:-3600}" "$build/obj/ttc_tb" "${args[@]}" "${extra[@]}" > "$build/logs/$label.log" 2>&1
+
+  # Flush every line so that a stop request sees a failure as soon as it is printed.
+  stdbuf -oL timeout "${TB_CASE_TIMEOUT:-3600}" "$build/obj/ttc_tb" "${args[@]}" "${extra[@]}" \
+    > "$build/logs/$label.log" 2>&1 &
+  echo $! > "$build/logs/$label.pid"
+  wait $!
   local status=$?
+  rm -f "$build/logs/$label.pid"
+
   # Every scenario of the case prints one RESULT line; a missing one counts as failed.
   local expected passes fails
   expected=$(sed -n 's/^STEPS \([0-9]*\)$/\1/p' "$build/logs/$label.log" | head -1)
@@ -113,6 +186,15 @@ run_case() {
       echo "-- $label: the planted fault was not reported as '$planted'" >> "$build/logs/$label.log"
     fi
   fi
+
+  # A case cut short by a stop request counts only if it had failed by then.
+  if [ -f "$build/logs/stop" ] && [ $status -ge 128 ] && [ -z "$planted" ] \
+     && ! grep -qE '^FAIL|^RESULT .*: FAIL' "$build/logs/$label.log"; then
+    echo "stopped" > "$build/logs/$label.status"
+    echo "-- $label: stopped after $((SECONDS - start)) s, log $build/logs/$label.log"
+    return
+  fi
+
   echo "$passes $fails" > "$build/logs/$label.status"
   [ $status -eq 124 ] && echo "-- $label: killed by the case time-out" >> "$build/logs/$label.log"
   grep -E '^(FAIL|  ready|  latency overall|  failures)' "$build/logs/$label.log" | head -12 | sed "s/^/   [$label] /"
@@ -120,9 +202,47 @@ run_case() {
   echo "-- $label: $passes passed, $fails failed (exit $status) in $((SECONDS - start)) s, log $build/logs/$label.log"
 }
 
+# Stop every running case once a case outside the known list has failed
+watch_failures() {
+  local trigger=""
+  while [ -z "$trigger" ] && sleep 2 > /dev/null; do
+    for label in "${labels[@]}"; do
+      [[ $known == *" $label "* ]] && continue
+      grep -q 'expect_fail=' "$build/logs/$label.args" && continue
+      local log=$build/logs/$label.log
+      [ -f "$log" ] || continue
+      trigger=$(grep -m 1 -E '^FAIL|^RESULT .*: FAIL' "$log")
+      if [ -z "$trigger" ] && [ -f "$build/logs/$label.status" ]; then
+        local fails
+        read -r _ fails < "$build/logs/$label.status"
+        [ "${fails:-0}" != stopped ] && [ "${fails:-0}" -gt 0 ] && trigger="exit with $fails failed"
+      fi
+      if [ -n "$trigger" ]; then
+        touch "$build/logs/stop"
+        echo "== stop: $label failed unexpectedly ($trigger)"
+        break
+      fi
+    done
+  done
+
+  # Keep stopping, since a case may have started just before the stop marker
+  local killed=" "
+  while true; do
+    for pid_file in "$build"/logs/*.pid; do
+      [ -f "$pid_file" ] || continue
+      local pid
+      pid=$(cat "$pid_file" 2>/dev/null)
+      [ -n "$pid" ] && [[ $killed != *" $pid "* ]] || continue
+      kill -TERM "$pid" 2>/dev/null
+      killed="$killed$pid "
+    done
+    sleep 1 > /dev/null
+  done
+}
+
 # Show where the running cases are once a minute
 (
-  while sleep 60; do
+  while sleep 60 > /dev/null; do
     for log in "$build"/logs/*.log; do
       label=$(basename "$log" .log)
       [ -f "$build/logs/$label.status" ] && continue
@@ -132,9 +252,19 @@ run_case() {
   done
 ) &
 ticker=$!
+watcher=""
+if [ -n "$stop_list" ]; then
+  watch_failures &
+  watcher=$!
+fi
 
 running=0
 for label in "${labels[@]}"; do
+  if [ -f "$build/logs/stop" ]; then
+    echo "stopped" > "$build/logs/$label.status"
+    echo "-- $label: not started after the stop"
+    continue
+  fi
   run_case "$label" &
   running=$((running + 1))
   if [ $running -ge "$jobs" ]; then
@@ -148,24 +278,40 @@ while [ "$running" -gt 0 ]; do
 done
 kill "$ticker" 2>/dev/null
 wait "$ticker" 2>/dev/null
+if [ -n "$watcher" ]; then
+  kill "$watcher" 2>/dev/null
+  wait "$watcher" 2>/dev/null
+fi
 
 # Count scenarios, one per RESULT line
 passed=0
 failed=0
+stopped=0
 for label in "${labels[@]}"; do
+  if [ "$(cat "$build/logs/$label.status" 2>/dev/null)" = stopped ]; then
+    stopped=$((stopped + 1))
+    echo "stopped: $label"
+    continue
+  fi
   read -r case_passed case_failed < "$build/logs/$label.status" 2>/dev/null || { case_passed=0; case_failed=1; }
   passed=$((passed + case_passed))
   failed=$((failed + case_failed))
   [ "$case_failed" -gt 0 ] && echo "failed: $label ($(head -c 300 "$build/logs/$label.args"))"
 done
 
-# Pin latency across the tx delay sweep
+# Pin latency across the tx delay sweep, judged only when every sweep case ran
+sweep_points=$(printf '%s\n' "${labels[@]}" | grep -c '^sweep')
+sweep_stopped=$(for label in "${labels[@]}"; do
+  case $label in sweep*) grep -l '^stopped$' "$build/logs/$label.status" ;; esac
+done | wc -l)
 sweep=$(for label in "${labels[@]}"; do
   case $label in sweep*) grep -h '^  latency overall' "$build/logs/$label.log" ;; esac
 done)
-if [ -n "$sweep" ]; then
-  if echo "$sweep" | awk -v points="$(printf '%s\n' "${labels[@]}" | grep -c '^sweep')" '
-      { low = $3; high = $5; if (n == 0 || low < min) min = low; if (n == 0 || high > max) max = high; n++ }
+if [ "$sweep_stopped" -gt 0 ]; then
+  echo "== tx delay sweep: not judged, $sweep_stopped of $sweep_points points stopped"
+elif [ "$sweep_points" -gt 0 ]; then
+  if echo "$sweep" | awk -v points="$sweep_points" '
+      NF { low = $3; high = $5; if (n == 0 || low < min) min = low; if (n == 0 || high > max) max = high; n++ }
       END {
         ui = 1e6 / 480.95
         printf "== tx delay sweep: %d of %d points, pin latency %.1f to %.1f ps (%.3f to %.3f UI), spread %.1f ps\n", n, points, min, max, min / ui, max / ui, max - min
@@ -178,5 +324,6 @@ if [ -n "$sweep" ]; then
   fi
 fi
 
+[ $stopped -gt 0 ] && echo "== $stopped cases stopped or not started after the first unexpected failure"
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $stopped -eq 0 ]

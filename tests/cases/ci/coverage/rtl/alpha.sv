@@ -1,0 +1,8 @@
+// Coverage check input
+module alpha (input logic clock, input logic enable, output logic [3:0] count);
+  always_ff @(posedge clock)
+    if (enable)
+      count <= count + 4'd1;
+    else
+      count <= count;
+endmodule
