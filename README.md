@@ -37,6 +37,7 @@ under `/var/cache` so that tool outputs stay out of the checkout.
 |---|---|
 | lint | Verilator `--lint-only -Wall` and Yosys read_slang of the whole top level |
 | constraints-check | every port placed on a bonded ball with its I/O standard, LVDS on true pads of the left and right banks, every clock with a frequency; the report checks are first shown to fail on bad inputs |
+| script-tests | the testbench gate, the coverage report and the planted-fault skip, each on good and bad inputs |
 | model-test | the C++ reference model's unit tests (CTest) |
 | prims-test | the primitive models' tests, Verilator and Icarus |
 | unit-test | unit testbenches of the downlink unit and the link block |
@@ -51,14 +52,24 @@ Other targets run outside CI:
 | `make model` | the Murphi models of the slow-control transaction protocol (about 15 minutes) |
 | `make pnr SEED=n` | full-size place and route on one seed, with the timing summary, clock-tree report and placement picture |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
+| `make coverage` | line coverage of the RTL from the CI set, per file and in total, in `build/coverage/report.md`; the primitive models are listed but not counted |
 | `bash tb/run.sh --set release` | the longer testbench set |
+| `bash tb/run.sh --set planted` | the testbench's own planted cases, each of which must make its check fire |
 | `ttcmodel rates --seed 1 --budget 240 --output doc/error_rates.rst` | regenerates the error-rate figures |
 
-On this machine `.ci/run` took 66 minutes from a clean clone of commit
-981a162: the top-level testbench about 11 minutes on 4 cores, synthesis and
-packing about 7, and the planted faults about 38, because each RTL fault rebuilds and reruns the
-unit and top-level testbenches, whose failing cases then run to their time
-limits. That is longer than the 20 minutes aimed at.
+`make ci` runs its stages side by side on 4 cores, each into
+`build/ci/<stage>.log`. It prints a line as each stage starts and ends, with the
+end of the log of a stage that fails, and closes with `ci: N passed, N failed`.
+The planted-fault rows run two at a time and reuse the clean reference model. A
+row's top-level testbench stops at the first failure of a case not in
+`known_failures.txt`. A unit testbench is skipped for a row when the clean
+build's Verilator dependency list does not name the faulty file, because it
+would compile the same sources as the clean run.
+
+From a clean clone of d38e430 with the present Makefile and scripts, on 4
+cores, `.ci/run` took 22.6 minutes, against 75 minutes when the stages ran one
+after another (runs/ci_time.md). The run uses 85 core-minutes, so the 20 minutes
+aimed at would need a fifth core.
 
 ## Targets
 
@@ -71,9 +82,9 @@ commit that produced it.
 | latency spread across 16 links | within 1 UI (2.079 ns) | at most 199 ps in one BX | same |
 | latency after every reset and clock loss | identical | 88.195 to 88.284 UI after the rx, tx and ctrl resets (`resets`), 88.16 to 88.39 UI after two clock losses on each of seeds 105, 205, 305 and 405; the links drain before every stop, so no frame is cut | runs/drain.md |
 | triggers | every BX on all 16 links, no accepted trigger lost | met in the stall, short-orbit, sweep and clock-loss cases; the drift case does not finish bring-up | same |
-| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 125.49 MHz on seed 1 (120.25 required), 128.02 to 140.33 on seeds 2 to 4; no hold violation | runs/pnr-2, commit 6a43ed1 |
-| 10,000 resets and clock losses | one latency value | not run | |
-| testbench line coverage | 90% | not measured | |
+| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 138.31 MHz on seed 1 (120.25 required), 134.23 to 141.84 on seeds 2 to 4; no hold violation | runs/pnr-3, commit e0f1e79 |
+| 10,000 resets and clock losses | one latency value | not run; clock loss at all 24 half-UI positions of the BX and a tx delay sweep over one tx_eclk period give one L (88.15 to 88.41 UI) | runs/clock_loss.md, runs/sweep.md |
+| testbench line coverage | 90% | 89.0% of RTL lines (2,249 of 2,527), not met | `make coverage`, commit d38e430 (runs/ci_time.md gives the method) |
 | error rates | from the model | doc/error_rates.rst, all 26 model checks pass | `ttcmodel rates --seed 1`, commit 6187143 |
 | slow-control protocol | model-checked | `make model`: 23 passed, 0 failed | runs/murphi.md |
 
@@ -85,11 +96,18 @@ Missed targets and failing tests:
   100 us the tracker cannot follow and bring-up does not finish in 4 ms, so its
   stall, error, return-link, timing-settings and downlink-loss steps do not run.
   Physical drift is far slower, but the case stays in as written.
-- tx_clk closes with 4.4% margin on the committed seed at a third of the
-  device (runs/pnr-2). The Ethernet, history and flash units will fill it
-  towards 58%, so the margin must grow first.
-- The 10,000-reset and clock-loss run, coverage, the netlist smoke test and the
-  Icarus four-state run of the release are not built or run.
+- tx_clk closes at 134 to 142 MHz on the four seeds of runs/pnr-3 with the
+  device a third full, short of the third faster than 120 MHz that a unit alone
+  should leave. Its worst path is still the busy merge of the 16 return-link
+  units, flattened into one chain across both sides of the die. The Ethernet,
+  history and flash units will fill the device towards 58%, so the margin must
+  grow first.
+- Line coverage of the CI set is 89.0%, under the 90% target. The eye tracker's
+  probing and parking in the return aligner are never reached in the CI set,
+  nor the sub-time-frame settings change and COMMAND messages of the downlink
+  decoder, the register bus time-outs, the sequencer's lock-loss paths or the
+  slow-control requests of the link framers (which wait for the Ethernet unit).
+- The 10,000-reset and clock-loss run of the release is not built or run.
 
 Parts not built:
 
@@ -127,7 +145,23 @@ Deviations and weaknesses found:
   8 minutes on 4 cores.
 - The installed Trellis ecpmulti cannot build a golden image, so the factory
   flash image with its jump command needs another tool.
-- The link block's unit testbench passes with planted fault 1 (the throttle's
-  code-present test inverted); only the top-level testbench catches it.
+- The testbench's busy and acknowledge excuses for a link that the card drops
+  on its own (scan, probe, loss of SYNC) rely on reads of `LINK_SCANNING` and
+  `LINK_SYNC` about once per microsecond, widened to the read before, so they
+  trust the card's own registers. They do not run in the resets, clock-loss and
+  downlink-loss scenarios.
+- After a stop of five BX or more, the line check judges a link only from the
+  first of the 16 code words that give its new frame grid. Every start sends
+  about five BX off the final grid, on `upstream_tx` as scrambled frames. The
+  specification does not yet say how a link restarts or what it may send first.
+- The link unit test's drift run excuses a lost message by the heartbeat
+  frame's busy bit and the card-wide busy, which is coarse, and all its links
+  reverse together.
+- The specification gives no scan time and no bound on busy time while
+  tracking, and does not define "link busy" in the REPORT busy mask.
+- The planted case `plant-bound` of the testbench's planted set cannot fire on
+  the present design, whose worst reaction to a front-end busy is 0.00 BX. The
+  planted set is run by hand, not in CI.
+- CI takes 22.6 minutes on 4 cores, over the 20 aimed at.
 - The top-level testbench checks the rejected-code counter only through the
   upstream busy bit, and HB_MISMATCH_COUNT only for staying at zero.
