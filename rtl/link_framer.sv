@@ -15,9 +15,9 @@ module timing_sender (
   input  logic [7:0]  hbf_length,
   input  logic [15:0] stf_count,
 
-  output logic        timing_active,
-  output logic [1:0]  timing_symbol,
-  output logic        request_open
+  output logic [1:0]  timing_active,
+  output logic [1:0]  timing_symbol [2],
+  output logic [1:0]  request_open
 );
 
   import link_pkg::*;
@@ -29,11 +29,40 @@ module timing_sender (
   logic [12:0] orbit_length;
   logic        seen_bc0;
   logic        length_valid;
+  logic        room_possible;
+  logic [12:0] room_limit;
   logic        room;
+  logic        active_next;
+  logic [1:0]  symbol_next;
 
   // Check that a request and its idle byte end before the next BX 0
-  assign room = length_valid && bunch[1:0] == 2'b00 && bunch >= 12'(MESSAGE_SLOT_BX)
-                && 13'(bunch) + 13'(MESSAGE_SLOT_BX) <= orbit_length;
+  // The last bunch that leaves room follows from the measured orbit length a
+  // cycle after it changes at BX 0, well before the next strobe uses it.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      room_possible <= 1'b0;
+      room_limit    <= '0;
+    end else begin
+      room_possible <= orbit_length >= 13'(MESSAGE_SLOT_BX);
+      room_limit    <= orbit_length - 13'(MESSAGE_SLOT_BX);
+    end
+  end
+
+  assign room = length_valid && room_possible && bunch[1:0] == 2'b00 && bunch >= 12'(MESSAGE_SLOT_BX)
+                && 13'(bunch) <= room_limit;
+
+  // Pick the TIMING symbol of the next BX
+  always_comb begin
+    if (bc0) begin
+      active_next = 1'b1;
+      symbol_next = 2'b00;
+    end else begin
+      active_next = count < 6'(MESSAGE_SLOT_BX);
+      if (count < 6'(BODY_SYMBOLS))         symbol_next = shifter[71:70];
+      else if (count < 6'(MESSAGE_SYMBOLS)) symbol_next = crc[7:6];
+      else                                  symbol_next = 2'b00;
+    end
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -44,12 +73,8 @@ module timing_sender (
       orbit_length   <= '0;
       seen_bc0       <= 1'b0;
       length_valid   <= 1'b0;
-      timing_active  <= 1'b0;
-      timing_symbol  <= 2'b00;
-      request_open   <= 1'b0;
     end else if (bx_strobe) begin
       previous_bunch <= bunch;
-      request_open   <= !bc0 && room;
 
       if (bc0) begin
         // Measure the orbit that just ended
@@ -58,24 +83,35 @@ module timing_sender (
         orbit_length <= 13'(previous_bunch) + 13'd1;
 
         // Start the TIMING message, whose first symbol is the top of its type
-        shifter       <= {MSG_TIMING, orbit, hbf_length, stf_count, 6'b0, stf_start, hbf_start} << 2;
-        crc           <= crc8_symbol(8'h00, 2'b00);
-        count         <= 6'd1;
-        timing_active <= 1'b1;
-        timing_symbol <= 2'b00;
+        shifter <= {MSG_TIMING, orbit, hbf_length, stf_count, 6'b0, stf_start, hbf_start} << 2;
+        crc     <= crc8_symbol(8'h00, 2'b00);
+        count   <= 6'd1;
       end else begin
-        timing_active <= count < 6'(MESSAGE_SLOT_BX);
         if (count < 6'(BODY_SYMBOLS)) begin
-          timing_symbol <= shifter[71:70];
-          crc           <= crc8_symbol(crc, shifter[71:70]);
-          shifter       <= shifter << 2;
+          crc     <= crc8_symbol(crc, shifter[71:70]);
+          shifter <= shifter << 2;
         end else if (count < 6'(MESSAGE_SYMBOLS)) begin
-          timing_symbol <= crc[7:6];
-          crc           <= crc << 2;
-        end else begin
-          timing_symbol <= 2'b00;
+          crc <= crc << 2;
         end
         if (count < 6'(MESSAGE_SLOT_BX)) count <= count + 6'd1;
+      end
+    end
+  end
+
+  // Register the outputs once for each side of the die
+  // Each side's framers take their own copy, which is kept so that synthesis
+  // does not merge the two into one flop that drives all sixteen links.
+  for (genvar side = 0; side < 2; side++) begin : copy
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        timing_active[side] <= 1'b0;
+        timing_symbol[side] <= 2'b00;
+        request_open[side]  <= 1'b0;
+      end else if (bx_strobe) begin
+        timing_active[side] <= active_next;
+        timing_symbol[side] <= symbol_next;
+        request_open[side]  <= !bc0 && room;
       end
     end
   end
@@ -154,7 +190,7 @@ module link_framer #(
       request_space <= 1'b0;
       queue_level   <= '0;
     end else begin
-      request_space <= stored <= LEVEL_BITS'(QUEUE_DEPTH - 4);
+      request_space <= stored <= LEVEL_BITS'(QUEUE_DEPTH - 5);
       queue_level   <= 16'(stored) + 16'(head_valid);
     end
   end

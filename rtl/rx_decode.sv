@@ -359,18 +359,19 @@ module rx_decode
               end
             end
 
+          // Settings equal to those in force are written again unchanged, so only the recompute waits for the
+          // comparison. This keeps message_same out of the select of the current settings.
           MESSAGE_TIMING_SETTINGS:
             if (message_e_passed) begin
-              settings_received <= 1'b1;
-              if (!message_same) begin
-                current_e           <= message_body[55:24];
-                current_e_minus_one <= message_e_minus_one;
-                current_l           <= message_body[23:16];
-                current_l_minus_one <= message_l_minus_one;
-                current_n           <= message_body[15:0];
-                current_n_minus_one <= message_n_minus_one;
-                recompute           <= 1'b1;
-              end
+              settings_received   <= 1'b1;
+              current_e           <= message_body[55:24];
+              current_e_minus_one <= message_e_minus_one;
+              current_l           <= message_body[23:16];
+              current_l_minus_one <= message_l_minus_one;
+              current_n           <= message_body[15:0];
+              current_n_minus_one <= message_n_minus_one;
+              if (!message_same)
+                recompute <= 1'b1;
             end else begin
               pending_valid       <= 1'b1;
               pending_e           <= message_body[55:24];

@@ -16,10 +16,15 @@ module rx_delineator
   output logic [6:0]  previous_payload
 );
 
-  logic [13:0] history_lane0;
+  logic [12:0] history_lane0;
   logic [13:0] history_lane1;
-  logic [17:0] stream_lane0;
+  logic [16:0] stream_lane0;
   logic [17:0] stream_lane1;
+  logic [17:0] ahead_lane0;
+  logic [17:0] ahead_lane1;
+  logic [17:0] word_only_lane0;
+  logic [17:0] word_only_lane1;
+  logic [3:0]  history_check [RX_WORD_BITS];
   logic [3:0]  window_good;
 
   rx_state_t  state;
@@ -34,21 +39,34 @@ module rx_delineator
   logic       test;
   logic       good;
 
-  // Keep the last 18 bits per lane, oldest bit first
+  // Keep the last 17 and 18 bits of the lanes, oldest bit first
   assign stream_lane0 = {history_lane0, word_lane0};
   assign stream_lane1 = {history_lane1, word_lane1};
 
   always_ff @(posedge rx_clk) begin
-    history_lane0 <= stream_lane0[13:0];
+    history_lane0 <= stream_lane0[12:0];
     history_lane1 <= stream_lane1[13:0];
   end
 
   // Check the four frames that end in the newest word
   //
   // Offset n is the frame whose last bit is Q(n) of the newest word, so offset 3 is a frame of exactly three words.
+  // The check is linear, so the part from the bits that become the history is computed a cycle early and only the
+  // newest word is added in the cycle of the check. The history flops load every cycle, which keeps both parts in step.
+  assign ahead_lane0     = {stream_lane0[13:0], 4'b0000};
+  assign ahead_lane1     = {stream_lane1[13:0], 4'b0000};
+  assign word_only_lane0 = {14'b0, word_lane0};
+  assign word_only_lane1 = {14'b0, word_lane1};
+
   always_ff @(posedge rx_clk)
     for (int n = 0; n < RX_WORD_BITS; n++)
-      window_good[n] <= frame_crc_ok(frame_from_lanes(stream_lane0[14 - n -: 12], stream_lane1[14 - n -: 12]));
+      history_check[n] <= frame_check(frame_from_lanes(ahead_lane0[14 - n -: 12], ahead_lane1[14 - n -: 12]));
+
+  always_ff @(posedge rx_clk)
+    for (int n = 0; n < RX_WORD_BITS; n++)
+      window_good[n] <= (history_check[n]
+                         ^ frame_check(frame_from_lanes(word_only_lane0[14 - n -: 12], word_only_lane1[14 - n -: 12])))
+                        == 4'hF;
 
   // Register the aligned payload and the last seven payload bits before it, sent in UI 6 to 9
   always_ff @(posedge rx_clk) begin

@@ -82,9 +82,9 @@ package rx_pkg;
     return crc;
   endfunction
 
-  // Check a frame against its complemented CRC
-  function automatic logic frame_crc_ok(logic [23:0] frame);
-    return crc4(frame[23:4]) == ~frame[3:0];
+  // Give the linear frame check, which is 4'hF for a frame that matches its complemented CRC
+  function automatic logic [3:0] frame_check(logic [23:0] frame);
+    return crc4(frame[23:4]) ^ frame[3:0];
   endfunction
 
   // Descramble x^7 + x^6 + 1 with the last seven scrambled bits of the previous frame

@@ -91,16 +91,22 @@ module ttc_links #(
   logic        strobe1;
   logic        bc01;
   logic        busy1;
-  logic [4:0]  index1;
-  logic        timing_active;
-  logic [1:0]  timing_symbol;
-  logic        request_open;
-  logic        frame_strobe;
-  logic [11:0] trigger_frame;
+  logic [1:0]  side_strobe;
+  logic [1:0]  side_bc0;
+  logic [4:0]  side_index [2];
+  logic [1:0]  timing_active;
+  logic [1:0]  timing_symbol [2];
+  logic [1:0]  request_open;
+  logic [1:0]  frame_strobe;
+  logic [11:0] trigger_frame [2];
 
   logic [15:0] link_busy;
   logic [15:0] busy_links;
   logic [15:0] link_probing;
+  logic [15:0] unit_sync;
+  logic [15:0] unit_scanning;
+  logic [15:0] busy_seen;
+  logic [15:0] probing_seen;
   logic [31:0] accepted_count;
   logic [31:0] rejected_count;
   logic [31:0] report_count;
@@ -108,7 +114,9 @@ module ttc_links #(
 
   logic [15:0] request_write;
   logic [63:0] request;
+  logic [63:0] side_request [2];
   logic [15:0] request_space;
+  logic [15:0] space_seen;
   logic [15:0] request_level [16];
 
   logic [3:0]  word_out [16];
@@ -123,7 +131,12 @@ module ttc_links #(
   logic [15:0] level_pending;
   logic [7:0]  level [16];
   logic [3:0]  scan_link;
+  logic        scan_side;
   logic [15:0] scan_take;
+  logic [1:0]  side_ack_valid;
+  logic [31:0] side_ack_orbit [2];
+  logic [1:0]  side_level_valid;
+  logic [7:0]  side_level [2];
 
   logic [15:0] record_valid;
   logic [1:0]  record_kind [16];
@@ -132,6 +145,7 @@ module ttc_links #(
 
   logic [3:0]  stat_address;
   logic [31:0] stat_data [16];
+  logic [31:0] side_stat [2];
 
   // Restart the return links when the transmit clock comes back
   always_ff @(posedge tx_clk or posedge tx_rst) begin
@@ -162,7 +176,9 @@ module ttc_links #(
     .strobe_out       (strobe1),
     .bc0_out          (bc01),
     .busy_out         (busy1),
-    .index_out        (index1),
+    .side_strobe      (side_strobe),
+    .side_bc0         (side_bc0),
+    .side_index       (side_index),
     .accepted         (accepted),
     .rejected         (rejected),
     .decided_index    (accepted_index),
@@ -186,19 +202,33 @@ module ttc_links #(
     .request_open  (request_open)
   );
 
-  // Compute the trigger part of the frame once for every link
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
-      frame_strobe  <= 1'b0;
-      trigger_frame <= '0;
-    end else begin
-      frame_strobe <= strobe1;
-      if (strobe1) trigger_frame <= hamming_linear(scramble(7'h00, {bc01, index1, 2'b00}));
+  // Compute the trigger part of the frame once for the links of each side
+  for (genvar side = 0; side < 2; side++) begin : trigger
+    (* keep *)
+    always_ff @(posedge tx_clk or posedge tx_rst) begin
+      if (tx_rst) begin
+        frame_strobe[side]  <= 1'b0;
+        trigger_frame[side] <= '0;
+      end else begin
+        frame_strobe[side] <= side_strobe[side];
+        if (side_strobe[side]) begin
+          trigger_frame[side] <= hamming_linear(scramble(7'h00, {side_bc0[side], side_index[side], 2'b00}));
+        end
+      end
     end
   end
 
   // Queue slow-control requests per link
-  assign sc_req_ready = !tx_rst && request_space[sc_req_link];
+  // The space flags are registered once more next to the port, so the select
+  // on sc_req_link does not reach into the framers, and each request passes
+  // one more flop near its framer. A queue still has room for the five
+  // requests that can be accepted before its flag falls.
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) space_seen <= '0;
+    else        space_seen <= request_space;
+  end
+
+  assign sc_req_ready = !tx_rst && space_seen[sc_req_link];
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
@@ -210,11 +240,40 @@ module ttc_links #(
     end
   end
 
+  for (genvar side = 0; side < 2; side++) begin : request_copy
+    (* keep *)
+    always_ff @(posedge tx_clk) begin
+      side_request[side] <= request;
+    end
+  end
+
   for (genvar n = 0; n < LINK_COUNT; n++) begin : link
-    logic sclk;
-    logic eclk;
+    logic        sclk;
+    logic        eclk;
+    logic        restart;
+    logic [15:0] interval;
+    logic        write;
+
+    // Copy the restart, interval and request strobe next to the unit
+    // The restart and the interval reach deep into the tracker's enables.
+    // The copies are kept, because synthesis would merge the sixteen
+    // identical interval flops into one that drives every unit across the die.
+    (* keep *)
+    always_ff @(posedge tx_clk or posedge tx_rst) begin
+      if (tx_rst) begin
+        restart  <= 1'b0;
+        interval <= TRACK_INTERVAL_DEFAULT;
+        write    <= 1'b0;
+      end else begin
+        restart  <= restart_all || rescan[n];
+        interval <= track_interval;
+        write    <= request_write[n];
+      end
+    end
 
     // Links 0 to 7 sit on the left side, 8 to 15 on the right
+    localparam int SIDE = n / 8;
+
     if (n < 8) begin : left
       assign sclk = tx_clk;
       assign eclk = tx_eclk_left;
@@ -230,15 +289,15 @@ module ttc_links #(
       .rst           (tx_rst),
       .run           (run),
       .offset        (gearbox_offset),
-      .bx_strobe     (strobe1),
-      .bc0           (bc01),
-      .timing_active (timing_active),
-      .timing_symbol (timing_symbol),
-      .request_open  (request_open),
-      .frame_strobe  (frame_strobe),
-      .trigger_frame (trigger_frame),
-      .request_valid (request_write[n]),
-      .request       (request),
+      .bx_strobe     (side_strobe[SIDE]),
+      .bc0           (side_bc0[SIDE]),
+      .timing_active (timing_active[SIDE]),
+      .timing_symbol (timing_symbol[SIDE]),
+      .request_open  (request_open[SIDE]),
+      .frame_strobe  (frame_strobe[SIDE]),
+      .trigger_frame (trigger_frame[SIDE]),
+      .request_valid (write),
+      .request       (side_request[SIDE]),
       .request_space (request_space[n]),
       .queue_level   (request_level[n]),
       .word          (word_out[n])
@@ -278,11 +337,11 @@ module ttc_links #(
       .delay_load_n    (delay_load_n[n]),
       .delay_move      (delay_move[n]),
       .delay_direction (delay_direction[n]),
-      .restart         (restart_all || rescan[n]),
-      .track_interval  (track_interval),
+      .restart         (restart),
+      .track_interval  (interval),
       .busy            (link_busy[n]),
-      .in_sync         (link_sync[n]),
-      .scanning        (link_scanning[n]),
+      .in_sync         (unit_sync[n]),
+      .scanning        (unit_scanning[n]),
       .probing         (link_probing[n]),
       .ack_pending     (ack_pending[n]),
       .ack_orbit       (ack_orbit[n]),
@@ -298,6 +357,21 @@ module ttc_links #(
       .stat_address    (stat_address),
       .stat_data       (stat_data[n])
     );
+  end
+
+  // Register the link states for the register port and the status outputs
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
+      link_sync     <= '0;
+      link_scanning <= '1;
+      busy_seen     <= '1;
+      probing_seen  <= '0;
+    end else begin
+      link_sync     <= unit_sync;
+      link_scanning <= unit_scanning;
+      busy_seen     <= link_busy;
+      probing_seen  <= link_probing;
+    end
   end
 
   return_buffers buffers (
@@ -321,7 +395,31 @@ module ttc_links #(
   );
 
   // Report upstream
+  // The scanned link's fields are taken into a flop on its own side of the
+  // die in the cycle of its take strobe, so the framer sees them one cycle
+  // after scan_link.
   assign scan_take = 16'(1) << scan_link;
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) begin
+      scan_side        <= 1'b0;
+      side_ack_valid   <= '0;
+      side_level_valid <= '0;
+    end else begin
+      scan_side <= scan_link[3];
+      for (int side = 0; side < 2; side++) begin
+        side_ack_valid[side]   <= ack_pending[{side[0], scan_link[2:0]}];
+        side_level_valid[side] <= level_pending[{side[0], scan_link[2:0]}];
+      end
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    for (int side = 0; side < 2; side++) begin
+      side_ack_orbit[side] <= ack_orbit[{side[0], scan_link[2:0]}];
+      side_level[side]     <= level[{side[0], scan_link[2:0]}];
+    end
+  end
 
   upstream_framer #(
     .SLOTS (4)
@@ -341,10 +439,10 @@ module ttc_links #(
     .payload_busy     (busy1),
     .busy_links       (busy_links),
     .scan_link        (scan_link),
-    .scan_ack_valid   (ack_pending[scan_link]),
-    .scan_ack_orbit   (ack_orbit[scan_link]),
-    .scan_level_valid (level_pending[scan_link]),
-    .scan_level       (level[scan_link]),
+    .scan_ack_valid   (side_ack_valid[scan_side]),
+    .scan_ack_orbit   (side_ack_orbit[scan_side]),
+    .scan_level_valid (side_level_valid[scan_side]),
+    .scan_level       (side_level[scan_side]),
     .word             (upstream_word),
     .report_sent      (report_sent)
   );
@@ -358,9 +456,10 @@ module ttc_links #(
   );
 
   // Serve the register port
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     ACCESS_IDLE,
     ACCESS_FETCH,
+    ACCESS_GATHER,
     ACCESS_SELECT,
     ACCESS_REPLY
   } access_state_t;
@@ -395,8 +494,8 @@ module ttc_links #(
       end
       REG_CARD_STATUS:    global_data = {28'b0, busy_downlink, busy_calibration, busy_holdover, card_busy};
       REG_LINK_SYNC:      global_data = 32'(link_sync);
-      REG_LINK_SCANNING:  global_data = 32'(link_scanning | link_probing);
-      REG_LINK_BUSY:      global_data = 32'(link_busy);
+      REG_LINK_SCANNING:  global_data = 32'(link_scanning | probing_seen);
+      REG_LINK_BUSY:      global_data = 32'(busy_seen);
       REG_RESCAN: begin
         global_data     = '0;
         global_writable = 1'b1;
@@ -406,6 +505,13 @@ module ttc_links #(
       REG_REPORT_COUNT:   global_data = report_count;
       default:            global_known = 1'b0;
     endcase
+  end
+
+  // Select the statistic on each side first, a cycle before the reply
+  always_ff @(posedge tx_clk) begin
+    for (int side = 0; side < 2; side++) begin
+      side_stat[side] <= stat_data[{side[0], access_address[6:4]}];
+    end
   end
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
@@ -439,14 +545,16 @@ module ttc_links #(
           end
         end
 
-        ACCESS_FETCH: access_state <= ACCESS_SELECT;
+        ACCESS_FETCH:  access_state <= ACCESS_GATHER;
+
+        ACCESS_GATHER: access_state <= ACCESS_SELECT;
 
         ACCESS_SELECT: begin
           reg_error <= 1'b0;
           reg_rdata <= '0;
           if (link_access) begin
             if (access_write) reg_error <= 1'b1;
-            else              reg_rdata <= stat_data[access_address[7:4]];
+            else              reg_rdata <= side_stat[access_address[7]];
           end else if (!global_known || (access_write && !global_writable)) begin
             reg_error <= 1'b1;
           end else if (access_write) begin

@@ -41,6 +41,7 @@ module upstream_framer #(
   logic [15:0]          slot_busy  [SLOTS];
   logic [7:0]           slot_level [SLOTS];
   logic [SLOT_BITS-1:0] newest;
+  logic [7:0]           newest_level;
   logic [SLOT_BITS-1:0] opened;
   logic                 open_any;
   logic                 running;
@@ -50,17 +51,19 @@ module upstream_framer #(
   logic                 hbf_start_q;
   logic [7:0]           hbf_length_q;
   logic                 frame_start;
+  logic [SLOTS-1:0]     due_match;
   logic                 due;
   logic [SLOT_BITS-1:0] due_slot;
-  logic                 due_q;
-  logic [SLOT_BITS-1:0] due_slot_q;
   logic                 ended_q;
 
+  logic [3:0]           scan_previous;
   logic [3:0]           seen_link;
   logic                 seen_ack;
   logic [31:0]          seen_orbit;
   logic                 seen_level;
   logic [7:0]           seen_value;
+  logic [SLOTS-1:0]     ack_match;
+  logic [3:0]           ack_link;
 
   logic                 reporting;
   logic [3:0]           report_count;
@@ -73,37 +76,35 @@ module upstream_framer #(
   logic [11:0]          frame;
   logic                 frame_loaded;
 
-  // Find the report due at this BX 0
+  // Hold the fields and comparisons of the BX for the cycle after its strobe
   // The report is due at exactly orbit o + L_hbf + ACK_WINDOW. A slot whose
   // due orbit is skipped by a jump of the orbit number is overwritten when
   // the ring comes round.
-  always_comb begin
-    due      = 1'b0;
-    due_slot = '0;
-    for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (slot_valid[s] && slot_due[s] == orbit) begin
-        due      = 1'b1;
-        due_slot = SLOT_BITS'(s);
-      end
-    end
-  end
-
-  // Hold the fields and comparisons of the BX for the cycle after its strobe
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       orbit_q      <= '0;
       hbf_start_q  <= 1'b0;
       hbf_length_q <= 8'd1;
-      due_q        <= 1'b0;
-      due_slot_q   <= '0;
+      due_match    <= '0;
       ended_q      <= 1'b0;
     end else if (bx_strobe) begin
       orbit_q      <= orbit;
       hbf_start_q  <= hbf_start;
       hbf_length_q <= hbf_length;
-      due_q        <= due;
-      due_slot_q   <= due_slot;
+      for (int s = 0; s < SLOTS; s++) due_match[s] <= slot_valid[s] && slot_due[s] == orbit;
       ended_q      <= running && orbit == running_end;
+    end
+  end
+
+  // Find the report due at this BX 0
+  always_comb begin
+    due      = 1'b0;
+    due_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      if (due_match[s]) begin
+        due      = 1'b1;
+        due_slot = SLOT_BITS'(s);
+      end
     end
   end
 
@@ -111,21 +112,41 @@ module upstream_framer #(
   assign opened      = open_any ? newest + 1'b1 : newest;
 
   // Sample one link per cycle
+  // The scanned fields arrive a cycle after scan_link, through a flop on
+  // the link's side of the die.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      scan_link  <= '0;
-      seen_link  <= '0;
-      seen_ack   <= 1'b0;
-      seen_orbit <= '0;
-      seen_level <= 1'b0;
-      seen_value <= '0;
+      scan_link     <= '0;
+      scan_previous <= '0;
+      seen_link     <= '0;
+      seen_ack      <= 1'b0;
+      seen_orbit    <= '0;
+      seen_level    <= 1'b0;
+      seen_value    <= '0;
     end else begin
-      scan_link  <= scan_link + 4'd1;
-      seen_link  <= scan_link;
-      seen_ack   <= scan_ack_valid;
-      seen_orbit <= scan_ack_orbit;
-      seen_level <= scan_level_valid;
-      seen_value <= scan_level;
+      scan_link     <= scan_link + 4'd1;
+      scan_previous <= scan_link;
+      seen_link     <= scan_previous;
+      seen_ack      <= scan_ack_valid;
+      seen_orbit    <= scan_ack_orbit;
+      seen_level    <= scan_level_valid;
+      seen_value    <= scan_level;
+    end
+  end
+
+  // Match an acknowledge to its slot a cycle before marking it
+  // A slot opened in this cycle takes no match, because the match was made
+  // against the frame that the slot held before.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ack_match <= '0;
+      ack_link  <= '0;
+    end else begin
+      ack_link <= seen_link;
+      for (int s = 0; s < SLOTS; s++) begin
+        ack_match[s] <= seen_ack && link_enable[seen_link] && slot_valid[s] && slot_orbit[s] == seen_orbit
+                        && !(frame_start && hbf_start_q && opened == SLOT_BITS'(s));
+      end
     end
   end
 
@@ -136,6 +157,7 @@ module upstream_framer #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       newest       <= '0;
+      newest_level <= '0;
       open_any     <= 1'b0;
       running      <= 1'b0;
       running_end  <= '0;
@@ -156,13 +178,14 @@ module upstream_framer #(
       report_sent <= 1'b0;
 
       // Mark acknowledges and buffer levels of enabled links
+      // newest_level mirrors slot_level[newest], so the comparison of levels
+      // needs no slot select.
       for (int s = 0; s < SLOTS; s++) begin
-        if (seen_ack && link_enable[seen_link] && slot_valid[s] && slot_orbit[s] == seen_orbit) begin
-          slot_ack[s][seen_link] <= 1'b1;
-        end
+        if (ack_match[s]) slot_ack[s][ack_link] <= 1'b1;
       end
-      if (seen_level && link_enable[seen_link] && running && seen_value > slot_level[newest]) begin
+      if (seen_level && link_enable[seen_link] && running && seen_value > newest_level) begin
         slot_level[newest] <= seen_value;
+        newest_level       <= seen_value;
       end
 
       if (payload_strobe) begin
@@ -172,14 +195,14 @@ module upstream_framer #(
         end
 
         // Send the report after its type symbol, which this BX 0 carries
-        if (frame_start && due_q) begin
-          report       <= {slot_orbit[due_slot_q], slot_ack[due_slot_q], slot_busy[due_slot_q],
-                           slot_level[due_slot_q]};
+        if (frame_start && due) begin
+          report       <= {slot_orbit[due_slot], slot_ack[due_slot], slot_busy[due_slot],
+                           slot_level[due_slot]};
           report_crc   <= crc6_symbol(6'd0, SYM_REPORT);
           report_count <= 4'd1;
           reporting    <= 1'b1;
           report_sent  <= 1'b1;
-          slot_valid[due_slot_q] <= 1'b0;
+          slot_valid[due_slot] <= 1'b0;
         end else if (reporting) begin
           report_count <= report_count + 4'd1;
           if (report_count <= 4'(REPORT_BODY_SYMBOLS)) begin
@@ -194,10 +217,11 @@ module upstream_framer #(
 
         // Open a slot, overwriting the oldest when the ring is full
         if (frame_start && hbf_start_q) begin
-          newest      <= opened;
-          open_any    <= 1'b1;
-          running     <= 1'b1;
-          running_end <= orbit_q + 32'(hbf_length_q);
+          newest       <= opened;
+          newest_level <= '0;
+          open_any     <= 1'b1;
+          running      <= 1'b1;
+          running_end  <= orbit_q + 32'(hbf_length_q);
           slot_valid[opened] <= 1'b1;
           slot_orbit[opened] <= orbit_q;
           slot_due[opened]   <= orbit_q + 32'(hbf_length_q) + 32'(ack_window);
@@ -211,7 +235,7 @@ module upstream_framer #(
 
   // Pick the symbol of this BX
   always_comb begin
-    if (frame_start && due_q)                                symbol = SYM_REPORT;
+    if (frame_start && due)                                symbol = SYM_REPORT;
     else if (!reporting)                                     symbol = 6'd0;
     else if (report_count <= 4'(REPORT_BODY_SYMBOLS))        symbol = report[71:66];
     else                                                     symbol = report_crc;
