@@ -82,7 +82,7 @@ commit that produced it.
 | latency spread across 16 links | within 1 UI (2.079 ns) | at most 199 ps in one BX | same |
 | latency after every reset and clock loss | identical | 88.195 to 88.284 UI after the rx, tx and ctrl resets (`resets`), 88.16 to 88.39 UI after two clock losses on each of seeds 105, 205, 305 and 405; the links drain before every stop, so no frame is cut | runs/drain.md |
 | triggers | every BX on all 16 links, no accepted trigger lost | met in the stall, short-orbit, sweep and clock-loss cases; the drift case does not finish bring-up | same |
-| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 138.31 MHz on seed 1 (120.25 required), 134.23 to 141.84 on seeds 2 to 4; no hold violation | runs/pnr-3, commit e0f1e79 |
+| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 148.61 MHz on seed 1 (120.25 required), 142.13 to 148.17 on seeds 2 to 4; rx_clk 147.54 to 154.61; no hold violation | runs/pnr-4, commit f960f6c |
 | 10,000 resets and clock losses | one latency value | not run; clock loss at all 24 half-UI positions of the BX and a tx delay sweep over one tx_eclk period give one L (88.15 to 88.41 UI) | runs/clock_loss.md, runs/sweep.md |
 | testbench line coverage | 90% | 89.0% of RTL lines (2,249 of 2,527), not met | `make coverage`, commit d38e430 (runs/ci_time.md gives the method) |
 | error rates | from the model | doc/error_rates.rst, all 26 model checks pass | `ttcmodel rates --seed 1`, commit 6187143 |
@@ -96,12 +96,15 @@ Missed targets and failing tests:
   100 us the tracker cannot follow and bring-up does not finish in 4 ms, so its
   stall, error, return-link, timing-settings and downlink-loss steps do not run.
   Physical drift is far slower, but the case stays in as written.
-- tx_clk closes at 134 to 142 MHz on the four seeds of runs/pnr-3 with the
-  device a third full, short of the third faster than 120 MHz that a unit alone
-  should leave. Its worst path is still the busy merge of the 16 return-link
-  units, flattened into one chain across both sides of the die. The Ethernet,
-  history and flash units will fill the device towards 58%, so the margin must
-  grow first.
+- tx_clk closes at 142 to 149 MHz on the four seeds of runs/pnr-4 with the
+  device a third full. The link block alone reaches only 123 MHz out of
+  context, short of the third faster than 120 MHz that a unit alone should
+  leave, limited by the return aligner's eye tracker (also the worst path at
+  full size) and a request-queue counter. The Ethernet, history and flash units
+  will fill the device towards 58%.
+- The register bus is idle in the full card's synthesis, so register-dependent
+  paths (per-link statistics, slow-control request queues, record buffers) are
+  constant-folded and not timed at full size.
 - Line coverage of the CI set is 89.0%, under the 90% target. The eye tracker's
   probing and parking in the return aligner are never reached in the CI set,
   nor the sub-time-frame settings change and COMMAND messages of the downlink
