@@ -78,10 +78,10 @@ commit that produced it.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| pin-to-pin latency L | one value, at most 200 ns (96 UI) | 88.16 to 88.39 UI (183.3 to 183.8 ns) in every CI case | top-level testbench, CI set, commit 6a43ed1 |
+| pin-to-pin latency L | one value, at most 200 ns (96 UI) | 88.162 to 88.367 UI (183.3 to 183.8 ns) in every CI case that reaches traffic | `make ci`, commit f960f6c |
 | latency spread across 16 links | within 1 UI (2.079 ns) | at most 199 ps in one BX | same |
 | latency after every reset and clock loss | identical | 88.195 to 88.284 UI after the rx, tx and ctrl resets (`resets`), 88.16 to 88.39 UI after two clock losses on each of seeds 105, 205, 305 and 405; the links drain before every stop, so no frame is cut | runs/drain.md |
-| triggers | every BX on all 16 links, no accepted trigger lost | met in the stall, short-orbit, sweep and clock-loss cases; the drift case does not finish bring-up | same |
+| triggers | every BX on all 16 links, no accepted trigger lost | met in every CI case but `sequence`, whose 20 ps/us drift case does not finish bring-up (not met) | same |
 | every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 148.61 MHz on seed 1 (120.25 required), 142.13 to 148.17 on seeds 2 to 4; rx_clk 147.54 to 154.61; no hold violation | runs/pnr-4, commit f960f6c |
 | 10,000 resets and clock losses | one latency value | not run; clock loss at all 24 half-UI positions of the BX and a tx delay sweep over one tx_eclk period give one L (88.15 to 88.41 UI) | runs/clock_loss.md, runs/sweep.md |
 | testbench line coverage | 90% | 89.0% of RTL lines (2,249 of 2,527), not met | `make coverage`, commit d38e430 (runs/ci_time.md gives the method) |
