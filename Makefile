@@ -19,7 +19,8 @@ export TMPDIR := /tmp
 .DELETE_ON_ERROR:
 
 .PHONY: ci lint lint-verilator lint-slang model-lib model-test prims-test unit-test unit-rx unit-links tb \
-        script-tests synth pack constraints-check faults coverage model pnr pnr-seeds clean
+        script-tests synth pack constraints-check faults coverage model pnr pnr-seeds clean \
+        netlist netlist-cells four-state netlist-smoke
 
 # CI test set, run side by side with one log per stage
 CI_STAGES  := lint constraints-check script-tests model-test prims-test unit-test tb synth pack faults
@@ -176,6 +177,35 @@ pnr: synth
 
 pnr-seeds: synth
 	for s in 1 2 3 4; do bash flow/pnr.sh $(BUILD)/synth/$(TOP).json $(BUILD)/pnr/seed$$s $$s & done; wait
+
+# Netlist runs (outside CI)
+NETLIST     := $(BUILD)/synth/$(TOP)_netlist.v
+TAP_NETLIST := $(BUILD)/synth/$(TOP)_tap_netlist.v
+
+netlist: synth
+	@echo "== simulation netlist of the card image"
+	TOP=$(TOP) OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/netlist.log -c flow/netlist.tcl
+
+$(TAP_NETLIST): $(RTL_SRC) flow/netlist_tap.tcl flow/io_cells.sv
+	@echo "== synthesis with the register tap kept"
+	@mkdir -p $(BUILD)/synth
+	RTL_SRC="$(RTL_SRC)" TOP=$(TOP) OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/netlist_tap.log -c flow/netlist_tap.tcl
+
+netlist-cells:
+	@echo "== netlist cell models"
+	bash tests/netlist/cells.sh $(abspath $(BUILD))/netlist_cells
+
+four-state: netlist model-lib netlist-cells
+	@echo "== four-state run of the netlist (Icarus)"
+	bash tests/netlist/four_state.sh --plant --run-us 10 --build $(abspath $(BUILD))/four_state \
+	  --netlist $(abspath $(NETLIST)) --model $(abspath $(BUILD))/model
+	bash tests/netlist/four_state.sh --build $(abspath $(BUILD))/four_state \
+	  --netlist $(abspath $(NETLIST)) --model $(abspath $(BUILD))/model
+
+netlist-smoke: $(TAP_NETLIST) model-lib netlist-cells
+	@echo "== top-level testbench on the netlist (Verilator)"
+	bash tests/netlist/smoke.sh --build $(abspath $(BUILD))/netlist_tb --netlist $(abspath $(TAP_NETLIST)) \
+	  --model $(abspath $(BUILD))/model --jobs $(JOBS) -- timeout_s=3600
 
 clean:
 	rm -rf $(BUILD)/*

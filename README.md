@@ -53,6 +53,8 @@ Other targets run outside CI:
 | `make pnr SEED=n` | full-size place and route on one seed, with the timing summary, clock-tree report and placement picture |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make coverage` | line coverage of the RTL from the CI set, per file and in total, in `build/coverage/report.md`; the primitive models are listed but not counted |
+| `make four-state` | Icarus four-state run of the synthesized card netlist for 1.6 ms after reset, failing on any unknown output; a planted uninitialised register is shown to fail first (about an hour) |
+| `make netlist-smoke` | the top-level testbench's `short-orbit` case on a synthesized netlist that keeps the register tap (about an hour to build on one core) |
 | `bash tb/run.sh --set release` | the longer testbench set |
 | `bash tb/run.sh --set planted` | the testbench's own planted cases, each of which must make its check fire |
 | `ttcmodel rates --seed 1 --budget 240 --output doc/error_rates.rst` | regenerates the error-rate figures |
@@ -84,6 +86,8 @@ commit that produced it.
 | triggers | every BX on all 16 links, no accepted trigger lost | met in every CI case but `sequence`, whose 20 ps/us drift case does not finish bring-up (not met) | same |
 | every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 148.61 MHz on seed 1 (120.25 required), 142.13 to 148.17 on seeds 2 to 4; rx_clk 147.54 to 154.61; no hold violation | runs/pnr-4, commit f960f6c |
 | 10,000 resets and clock losses | one latency value | not run; clock loss at all 24 half-UI positions of the BX and a tx delay sweep over one tx_eclk period give one L (88.15 to 88.41 UI) | runs/clock_loss.md, runs/sweep.md |
+| netlist smoke test | passes on the synthesized netlist | `short-orbit` passes on the netlist with the register tap kept, with the same L (88.211 to 88.298 UI) and the same evaluation count as on the RTL | runs/netlist.md, commit e0f1e79 |
+| four-state run (Icarus) | no unknown control output after reset | 35 outputs known from 1 us to 1.6 ms after reset, `bc_clk_mon` from 1,314.6 us, links running from 1,510 us | runs/netlist.md, commit e0f1e79 |
 | testbench line coverage | 90% | 89.0% of RTL lines (2,249 of 2,527), not met | `make coverage`, commit d38e430 (runs/ci_time.md gives the method) |
 | error rates | from the model | doc/error_rates.rst, all 26 model checks pass | `ttcmodel rates --seed 1`, commit 6187143 |
 | slow-control protocol | model-checked | `make model`: 23 passed, 0 failed | runs/murphi.md |
@@ -111,6 +115,16 @@ Missed targets and failing tests:
   decoder, the register bus time-outs, the sequencer's lock-loss paths or the
   slow-control requests of the link framers (which wait for the Ethernet unit).
 - The 10,000-reset and clock-loss run of the release is not built or run.
+- The netlist smoke test runs on a netlist that keeps the register tap, since
+  the card image has no register bank left until the Ethernet unit exists, and
+  only the `short-orbit` case was run on it. The four-state run stops at 1.6 ms,
+  before calibration ends, so resets, clock loss and holdover are not covered,
+  and Yosys's flip-flop model starts at the reset value, so logic that depends
+  on power-up state cannot be found. The crossing's LUT RAM has an unknown
+  initial value in the netlist, which reached no output in these runs. Neither
+  run has timing. Both use the project's own models of DP16KD and, for
+  Verilator, TRELLIS_IO (tests/netlist), because Yosys's library gives DP16KD no
+  behaviour and Verilator rejects its TRELLIS_IO at a top-level pin.
 
 Parts not built:
 
