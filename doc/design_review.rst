@@ -91,8 +91,10 @@ First review
        and the error measure is separate from the code.
      - Top-level test with a random phase per return link and slow drift, busy
        from a front-end during tracking, no accepted trigger lost.
-     - failed: with 20 ps/us drift reversing every 100 us two links are still
-       scanning at 4 ms
+     - passed at 2 ps/us drift reversing every 400 us (CI case
+       sequence-slow, all six steps including return_links, commit f960f6c);
+       failed at 20 ps/us reversing every 100 us (CI case sequence), where
+       bring-up does not finish within 4 ms
    * - R6
      - One 16-byte reply per datagram is 84 bytes on the wire, so 2 M replies
        per second need 168 MB/s, 134% of the line.
