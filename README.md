@@ -69,9 +69,11 @@ build's Verilator dependency list does not name the faulty file, because it
 would compile the same sources as the clean run.
 
 From a clean clone of d38e430 with the present Makefile and scripts, on 4
-cores, `.ci/run` took 22.6 minutes, against 75 minutes when the stages ran one
-after another (runs/ci_time.md). The run uses 85 core-minutes, so the 20 minutes
-aimed at would need a fifth core.
+cores of a loaded machine, `.ci/run` took 22.6 minutes, against 75 minutes when
+the stages ran one after another (runs/ci_time.md). The run uses 85
+core-minutes, so the 20 minutes aimed at needs a fifth core or a quiet machine:
+from a clean clone of 16bedc3 on this machine with little else running it took
+12.8 minutes.
 
 ## Targets
 
@@ -179,6 +181,7 @@ Deviations and weaknesses found:
 - The planted case `plant-bound` of the testbench's planted set cannot fire on
   the present design, whose worst reaction to a front-end busy is 0.00 BX. The
   planted set is run by hand, not in CI.
-- CI takes 22.6 minutes on 4 cores, over the 20 aimed at.
+- CI takes 22.6 minutes on 4 cores of a loaded machine, over the 20 aimed at
+  (12.8 minutes on a quiet one).
 - The top-level testbench checks the rejected-code counter only through the
   upstream busy bit, and HB_MISMATCH_COUNT only for staying at zero.
