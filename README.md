@@ -101,7 +101,12 @@ Missed targets and failing tests:
 - `sequence` (CI set) fails: with return-link drift of 20 ps/us reversing every
   100 us the tracker cannot follow and bring-up does not finish in 4 ms, so its
   stall, error, return-link, timing-settings and downlink-loss steps do not run.
-  Physical drift is far slower, but the case stays in as written.
+  The cause is in the aligner: a scan dwells 256 frames on each of 128 taps
+  (about 870 us), in which the eye moves by more than a UI, and TRACK_INTERVAL
+  counts units of 1,024 tx_clk cycles, so the case's 2000 means about 17 ms and
+  tracking never runs during it. The interface document gives TRACK_INTERVAL no
+  unit. The same case at 2 ps/us (`sequence-slow`) passes every step. Physical
+  drift is far slower, but the case stays in as written.
 - tx_clk closes at 142 to 149 MHz on the four seeds of runs/pnr-4 with the
   device a third full. The link block alone reaches only 123 MHz out of
   context, short of the third faster than 120 MHz that a unit alone should
