@@ -240,12 +240,12 @@ Second review
        to the edge before the tap follows, and the link then sits where a
        little jitter gives uncorrectable double errors.
      - major
-     - Tracking probes outward on each side to the first low rate of
-       corrected errors, records both edges, and parks midway.
+     - Tracking sweeps to the zone next to the parked tap inside tracking
+       gaps that the front-ends send, and parks a fixed margin inside it (see
+       `Review of the tracking gaps`_).
      - Top-level test with slow drift of the return-link phase over more than
        half the eye.
-     - link unit test follows a 300 ps drift with no loss of sync; top-level
-       drift case fails (see R5)
+     - see R5
    * - S6
      - With an ordinary reply cache for four endpoints, a fifth endpoint evicts
        host A's entry while A's reply is lost, so A's repeat executes its
@@ -255,6 +255,83 @@ Second review
        live a new endpoint gets a retry status and nothing is executed.
      - Murphi model with a one-entry cache and two hosts.
      - passed in ``make model``; an LRU cache planted in the model is caught
+
+Review of the tracking gaps
+---------------------------
+
+Tracking by probing the eye edges in traffic discarded about 7% of the frames
+of every link, and with them acknowledges and busy. The front-ends therefore
+send a TRACK message every 128 frames followed by a 40-frame gap, and the
+aligner sweeps to the zone and back inside the gap (see the specification,
+sections Tracking gaps and Return-link alignment). This change was reviewed
+against the requirements and the plan in the same way as the plan itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 27 20 12
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - G1
+     - The scan counts a tap as clean at any offset, so its run can span a
+       zone and measure an eye of up to 128 taps. A walk of that run less
+       44 taps then crosses the far zone with frames in use, and about 81% of
+       them are miscorrected rather than rejected.
+     - critical
+     - At bring-up the aligner sweeps from the middle of the run to both
+       zones at one offset, and a walk goes the measured eye less
+       ``2 * EDGE_MARGIN + WALK_MARGIN`` taps.
+     - Top-level drift cases; link unit drift run.
+     - see R5
+   * - G2
+     - The ACK for orbit 1,072 holds the symbols 0x04 and 0x0C. When its type
+       frame is uncorrectable the parser reads the body after two idle-like
+       symbols and takes them for a TRACK, so 38 live frames are ignored and
+       busy is frozen for them.
+     - major
+     - A TRACK is recognised only 126 frames or more after the last one.
+     - Model test with the misframed ACK.
+     - see the model tests; a misframed TRACK 126 frames or more after the
+       last one is still taken (README, known issues)
+   * - G3
+     - A front-end reset in the middle of a gap sends busy and an ACK in
+       frames that the card ignores, so busy is seen up to 29 BX after the
+       guarantee and the ACK is lost.
+     - major
+     - After its reset a front-end sends 40 frames of idle with busy set, and
+       the busy guarantee counts from the first frame after a gap, so a
+       front-end raises busy 48 BX ahead of a reset that would lose codes.
+     - Model test of a reset in a gap; top-level front-end reset step.
+     - see the model tests
+   * - G4
+     - A crossing parked a fixed 20 taps beyond the zone, which assumed a zone
+       of at most 8 taps and 25 ps taps. A 16-tap zone left 4 taps of margin,
+       and at 20 ps per tap a 37-tap zone passed.
+     - major
+     - A crossing moves the offset at the zone and sweeps on until three
+       frames in a row are good at the new offset, then parks
+       ``EDGE_MARGIN`` taps beyond the first of them. No figure of taps per
+       UI is used.
+     - Link unit test with other tap sizes.
+     - not yet run
+   * - G5
+     - The field upgrade's wide mode has no syndrome, so neither the sweep nor
+       the recognition of a TRACK has an error measure.
+     - major
+     - Open. The wide mode must send a known pattern in the gap frames and
+       compare it bit by bit.
+     - Link unit test in both modes.
+     - open (wide mode not built)
+   * - G6
+     - The worst slow-control round trip left out two gaps, 2.1 us.
+     - minor
+     - The round-trip table includes them (10.6 us against the 20 us timer).
+     - Arithmetic in the register protocol.
+     - done
 
 Found by the testbench
 ----------------------

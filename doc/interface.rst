@@ -383,8 +383,9 @@ five tx_clk cycles and resets these registers with the tx domain.
    * - 0x1002
      - TRACK_INTERVAL
      - RW
-     - 40000
-     - 15:0 return-link tracking interval.
+     - 2000
+     - 15:0 tx_clk cycles in SYNC without a tracking gap after which a
+       return link is marked untracked. 0 never marks a link.
    * - 0x1003
      - CARD_STATUS
      - R
@@ -400,7 +401,7 @@ five tx_clk cycles and resets these registers with the tx domain.
      - LINK_SCANNING
      - R
      - 0
-     - 15:0 return links scanning or probing.
+     - 15:0 return links being scanned (from a scan until SYNC).
    * - 0x1006
      - LINK_BUSY
      - R
@@ -430,8 +431,68 @@ five tx_clk cycles and resets these registers with the tx domain.
      - LINKn fields
      - R
      - 0
-     - Per-link state and counters of link n (0 to 15), defined by the link
-       unit.
+     - Per-link state and counters of link n (0 to 15), in the table below.
+
+Each link has 16 fields at ``0x1100 + 16n + f``. The counters count frames of
+a return link in SYNC, other than ignored frames of a tracking gap, unless the
+table says otherwise. They wrap at 2^32 and clear with the tx domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - f
+     - Name
+     - Contents
+   * - 0x0
+     - STATE
+     - 1:0 delineation (0 scan, 1 HUNT, 2 PRESYNC, 3 SYNC), 3 being scanned,
+       4 untracked, 5 tracking the zone above the parked tap, 11:8 frame
+       offset.
+   * - 0x1
+     - EYE
+     - 6:0 parked tap, 14:8 tap at which a sweep last saw a zone. After a
+       walk it still names the zone left behind until a sweep finds the new
+       one.
+   * - 0x2
+     - FRAME_COUNT
+     - Frames used.
+   * - 0x3
+     - CORRECTED_COUNT
+     - Frames corrected.
+   * - 0x4
+     - UNCORRECTABLE_COUNT
+     - Uncorrectable frames.
+   * - 0x5
+     - SUSPECT_COUNT
+     - Suspect frames.
+   * - 0x6
+     - SYNC_LOSS_COUNT
+     - Changes from SYNC to HUNT.
+   * - 0x7
+     - BUSY_COUNT
+     - Frames with the busy bit set.
+   * - 0x8
+     - ACK_STROBE_COUNT
+     - Frames with the acknowledge strobe set.
+   * - 0x9
+     - MESSAGE_DROP_COUNT
+     - Messages dropped for a bad frame, a bad CRC or an unknown type.
+   * - 0xA
+     - RECORD_DROP_COUNT
+     - Records dropped because the record buffer was full.
+   * - 0xB
+     - SCAN_COUNT
+     - Scans started.
+   * - 0xC
+     - PROBE_COUNT
+     - Sweeps made in tracking gaps.
+   * - 0xD
+     - QUEUE_LEVEL
+     - Records waiting in the record buffer.
+   * - 0xE
+     - REQUEST_LEVEL
+     - Slow-control requests waiting in the link's queue.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -322,13 +322,71 @@ Type Name         Symbols  Body
 0x02 BUFFER       2        buffer level (8), flags (4)
 0x03 SC_REPLY     8        link sequence number (8), status (4: 0 OK, 1
                            NOSYNC, 2 refused), reserved (4), data (32)
+0x04 TRACK        0        none, followed by a tracking gap
 0x10 REPORT       12       orbit (32), acknowledge mask (16), busy mask (16),
                            worst buffer level (8)
 ==== ============ ======== ===================================================
 
-Types 0x01 to 0x03 are sent by front-ends and 0x10 by the card upstream. A
+Types 0x01 to 0x04 are sent by front-ends and 0x10 by the card upstream. A
 symbol from an uncorrectable or suspect frame drops the message it belongs to,
 and the receiver waits for the next idle symbol.
+
+Tracking gaps
+~~~~~~~~~~~~~
+
+A front-end sends a TRACK message (the type symbol 0x04 and its CRC-6 symbol
+0x0C) every ``TRACK_PERIOD`` frames, and the ``TRACK_GAP`` frames after its CRC
+symbol form a tracking gap. The card moves its sampling point out to the edge of
+the eye during the gap and back before the gap ends, so the frames of the gap
+may reach the card corrupted.
+
+============== ======= =======================================================
+Constant       Value   Meaning
+============== ======= =======================================================
+TRACK_PERIOD   128     frames from the start of one TRACK to the earliest
+                       start of the next
+TRACK_GAP      40      frames of the gap after the CRC symbol of a TRACK
+TRACK_IGNORED  38      gap frames, counted from the first, that the card
+                       ignores
+============== ======= =======================================================
+
+A front-end counts frames from its reset. After its reset it sends
+``TRACK_GAP`` frames with the idle symbol and busy set before any message or
+TRACK, so a reset that falls into a gap loses no message. It starts a TRACK in the first frame
+in which at least ``TRACK_PERIOD`` frames have passed since the start of its
+previous TRACK (since its reset for the first one) and in which a message could
+start, that is, after the idle symbol that ends the previous message. A TRACK
+goes ahead of any queued message. In every frame of the gap, a front-end sends:
+
+* the idle symbol
+* a clear acknowledge strobe. A strobe that falls due in the gap is sent in the
+  first frame after it.
+* the busy bit of the frame that carried the CRC symbol of the TRACK. A busy
+  that changes during the gap is sent from the first frame after it.
+
+The gap counts as the idle symbol that separates messages, so a message may
+start in the first frame after it. The channel loses 42 of every 128 or more
+frames to tracking, about a third of its capacity. Even so it carries one
+SC_REPLY per 20 frames of every link, 2 M replies per second, well above what
+the card's request queues can send.
+
+The card recognises a TRACK only in SYNC, from a type symbol and a CRC symbol in
+two frames that are neither uncorrectable nor suspect, and only when its CRC
+frame comes at least ``TRACK_SPACING`` (126) frames after the CRC frame of the
+last TRACK that it recognised (126 frames later counts). A TRACK closer than that comes from the body of a message that the
+parser misframed after a dropped frame (an ACK for orbit 1,072 holds the
+symbols 0x04 and 0x0C), and is dropped like a message with a bad CRC. It ignores the first
+``TRACK_IGNORED`` frames after the CRC symbol: they do not change the link's
+busy, which keeps the value of the CRC frame, their symbols are read as idle,
+no per-link counter counts them, and the loss rule of the delineator skips
+them. A return line that fails inside a gap is therefore seen up to 38 frames
+later than elsewhere. A frame after an ignored uncorrectable frame is suspect as usual. The
+last two frames of the gap are received like any other frame. Because a
+front-end holds its busy bit through the gap, the card learns of a busy up to
+40 BX later than it could otherwise. The guarantee of `Busy and throttle`_
+then counts from the first frame after the gap, so a front-end must accept
+codes for up to 48 BX after it raises busy, and must raise busy that early
+before a reset of its own that would lose codes.
 
 Upstream
 --------
@@ -375,12 +433,99 @@ hunting, because it runs 12 syndrome checkers in parallel, one per offset. It
 enters PRESYNC at the offset with the fewest errors and then follows the same
 rules.
 
+Return-link alignment
+~~~~~~~~~~~~~~~~~~~~~
+
+Each return link passes through a DELAYF of 128 taps (about 25 ps each, so
+about 83 taps per UI) before the IDDRX2F samples it on tx_eclk. An eye is a run
+of taps at which frames are clean. Between two eyes lies a transition zone,
+where the sampler sees the bit changes. It is two or three taps wide on a clean
+line and wider by the peak-to-peak jitter of the link. A tap one UI further up
+shows each bit one UI later, so the frame offset is one bit later.
+
+At a scan the aligner loads tap 0 and steps through all 128 taps, checking four
+frames at each tap on all 12 offsets. A tap is clean when at least one offset
+saw four good frames. It takes the longest run of at least 8 clean taps,
+preferring a run whose two ends both lie inside the range, moves to its middle
+and takes the offset at which 16 frames are good there. Because a tap counts as
+clean at any offset, the run only serves as a starting point. From the middle
+the aligner sweeps down to the lower zone and then up to the upper zone at that
+offset, as far as the range allows. The span between the two zones, or between
+the one zone found and the end of the range, is the measured eye. It parks
+``EDGE_MARGIN`` taps inside one of the zones, the one whose parking tap lies in
+the band from ``PARK_LOW`` to ``PARK_HIGH``, or nearer the middle of the range
+when both or neither do, and then delineates as above. A scan takes about 25 us, and the link counts as
+scanned, and so busy, until it reaches SYNC.
+
+In SYNC the aligner tracks the zone next to the parked tap, below it or above
+it, during the tracking gaps that the front-end sends. In each gap it sweeps
+toward that zone, one tap per two tx_clk cycles, until a frame shows a non-zero
+syndrome, and parks ``EDGE_MARGIN`` taps inside the tap at which that frame was
+sampled. A failing frame that was sampled entirely at the parked tap is taken
+for a line error and does not end the sweep. A sweep that finds no zone within
+``SWEEP_LIMIT`` taps parks ``SWEEP_LIMIT - EDGE_MARGIN + 1`` taps nearer to the
+zone than it started, since every frame up to ``SWEEP_LIMIT`` was clean. Every
+sweep has parked again before the first frame after the ignored gap frames is
+sampled.
+
+============= ====== ==========================================================
+Constant      Value  Meaning
+============= ====== ==========================================================
+EDGE_MARGIN   12     distance in taps from the tap at which a sweep saw the
+                     zone to the parked tap
+SWEEP_LIMIT   20     taps that a sweep goes out from the parked tap
+CROSS_LIMIT   16     taps that a crossing may go past the near side of a zone
+WALK_MARGIN   8      taps that a walk stops short of ``EDGE_MARGIN``
+NARROW_SPAN   71     shortest measured eye, with both zones in range, at
+                     which the aligner crosses a zone
+PARK_LOW      24     lowest parked tap before the aligner changes side
+PARK_HIGH     103    highest parked tap before the aligner changes side
+============= ====== ==========================================================
+
+A sweep sees a soft zone (one widened by jitter) a few taps late, so the parked
+tap lies nearer to it than ``EDGE_MARGIN``. The aligner is specified for zones
+of up to 12 taps, which is the sampler window and about 240 ps of
+peak-to-peak jitter. It also works with wider zones, up to about 35 taps, but
+then never crosses a zone and scans again where a crossing would be due. On a
+clean line the aligner follows
+the eye by up to 8 taps per gap in either direction, about 60 ps/us at a gap
+every 128 frames. A missed gap (a TRACK lost to a line error) halves that for
+one period.
+
+When the parked tap leaves the band from ``PARK_LOW`` to ``PARK_HIGH``, the
+aligner changes side:
+
+* When it tracks the zone toward which the eye drifted, it walks through the
+  eye, outside any gap, toward the zone on the other side, by the measured eye
+  less ``2 * EDGE_MARGIN + WALK_MARGIN`` taps, and tracks that zone from then
+  on. Every frame of a walk is sampled inside the eye and used. The following
+  sweeps close in on the new zone.
+* When it tracks the zone on the other side, it crosses that zone in the next
+  gap. It sweeps to the zone as usual, moves the offset by one bit there, and
+  sweeps on until three frames in a row are good at the new offset. It parks
+  ``EDGE_MARGIN`` taps beyond the tap at which the first of them was sampled
+  and tracks the same zone from the far side. It does not cross when the eye
+  measured at the scan had both zones in range and was shorter than
+  ``NARROW_SPAN``, because such a zone is too wide to cross inside one gap.
+
+A crossing that finds no good frames within ``CROSS_LIMIT`` taps, and a sweep
+that would park outside taps 1 to 126, start a new scan.
+
+The aligner counts the sweeps in ``PROBE_COUNT``. When no tracking gap has
+arrived for ``TRACK_INTERVAL`` tx_clk cycles in SYNC, counted from the later of
+the last gap and the entry into SYNC, it marks the link untracked in ``STATE``
+until the next gap. An untracked link keeps its
+sampling point and works normally as long as the eye stays where it was. When a
+link leaves SYNC and does not regain it within 4,096 frames, the aligner scans
+again.
+
 Busy and throttle
 -----------------
 
 The card is busy when any of these holds:
 
 * an enabled link has the busy bit set, or its frame was discarded or suspect
+  (an ignored frame of a tracking gap keeps the busy of the frame before it)
 * an enabled link is not in SYNC, or is being scanned
 * the card is in holdover or switching into or out of it
 * calibration has not finished, or the latency monitor has seen a change

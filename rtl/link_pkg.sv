@@ -27,11 +27,18 @@ package link_pkg;
   localparam logic [5:0] SYM_ACK      = 6'h01;
   localparam logic [5:0] SYM_BUFFER   = 6'h02;
   localparam logic [5:0] SYM_SC_REPLY = 6'h03;
+  localparam logic [5:0] SYM_TRACK    = 6'h04;
   localparam logic [5:0] SYM_REPORT   = 6'h10;
   localparam int ACK_BODY_SYMBOLS      = 6;
   localparam int BUFFER_BODY_SYMBOLS   = 2;
   localparam int SC_REPLY_BODY_SYMBOLS = 8;
   localparam int REPORT_BODY_SYMBOLS   = 12;
+
+  // Frames after a TRACK message that the card ignores
+  localparam int TRACK_IGNORED = 38;
+
+  // Fewest frames between two TRACK messages that the card accepts
+  localparam int TRACK_SPACING = 126;
 
   // Record kinds in the return buffers
   localparam logic [1:0] RECORD_ACK      = 2'd1;

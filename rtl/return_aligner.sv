@@ -24,7 +24,7 @@ module return_capture (
     .MOVE      (delay_move),
     .DIRECTION (delay_direction),
     .Z         (delayed),
-    // The tracker keeps its own tap count and never steps past tap 127
+    // The tracker keeps its own tap count and never steps past tap 0 or 127
     // verilator lint_off PINCONNECTEMPTY
     .CFLAG     ()
     // verilator lint_on PINCONNECTEMPTY
@@ -45,44 +45,28 @@ module return_capture (
 
 endmodule
 
-module syndrome_measure #(
-  parameter int FRAME_BITS = 10,
-  parameter int ERROR_BITS = 6
-) (
-  input  logic                  clk,
-  input  logic                  rst,
+module syndrome_measure (
+  input  logic        clk,
+  input  logic        rst,
 
-  input  logic [14:0]           window,
-  input  logic [1:0]            phase,
-  output logic [3:0]            lane_syndrome [4],
+  input  logic [14:0] window,
+  input  logic [1:0]  phase,
+  output logic [3:0]  lane_syndrome [4],
 
-  input  logic                  measure_start,
-  input  logic [FRAME_BITS-1:0] measure_frames,
-  input  logic [3:0]            working_offset,
-  output logic                  measure_done,
-  output logic [3:0]            best_offset,
-  output logic [ERROR_BITS-1:0] best_errors,
-  output logic [ERROR_BITS-1:0] working_errors
+  input  logic        measure_start,
+  input  logic [9:0]  measure_frames,
+  output logic        measure_done,
+  output logic        measure_clean,
+  output logic [3:0]  measure_offset
 );
 
   import link_pkg::*;
 
-  typedef enum logic [2:0] {
-    MEASURE_IDLE,
-    MEASURE_WAIT,
-    MEASURE_COUNT,
-    MEASURE_SELECT,
-    MEASURE_FINISH
-  } measure_state_t;
-
-  measure_state_t        state;
-  logic [ERROR_BITS-1:0] errors [12];
-  logic [11:0]           counting;
-  logic [FRAME_BITS-1:0] frames;
-  logic [3:0]            index;
-  logic                  candidate_valid;
-  logic [3:0]            candidate_index;
-  logic [ERROR_BITS-1:0] candidate_errors;
+  logic [11:0] failed;
+  logic [9:0]  frames;
+  logic        waiting;
+  logic        counting;
+  logic        finishing;
 
   // Check the four frames that end in the newest word
   // Lane q ends on bit q of the word, counted from the oldest.
@@ -90,297 +74,389 @@ module syndrome_measure #(
     assign lane_syndrome[lane] = hamming_syndrome(window[14 - lane -: 12]);
   end
 
-  // Count errors per offset, saturating
-  // Counts only need to tell the offsets apart and to cross the probe
-  // threshold, so they stop at 2**ERROR_BITS - 1.
-  for (genvar index_offset = 0; index_offset < 12; index_offset++) begin : offset_count
-    assign counting[index_offset] = state == MEASURE_COUNT && phase == 2'(index_offset / 4);
-
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
-        errors[index_offset] <= '0;
-      end else if (measure_start) begin
-        errors[index_offset] <= '0;
-      end else if (counting[index_offset] && lane_syndrome[index_offset % 4] != 4'h0
-                   && errors[index_offset] != '1) begin
-        errors[index_offset] <= errors[index_offset] + 1'b1;
+  // Mark each offset that sees a frame with a non-zero syndrome
+  // Counting starts on a BX boundary, so every offset sees the same number
+  // of frames.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      failed       <= '0;
+      frames       <= '0;
+      waiting      <= 1'b0;
+      counting     <= 1'b0;
+      finishing    <= 1'b0;
+      measure_done <= 1'b0;
+    end else begin
+      measure_done <= finishing;
+      finishing    <= 1'b0;
+      if (measure_start) begin
+        failed   <= '0;
+        frames   <= measure_frames;
+        waiting  <= 1'b1;
+        counting <= 1'b0;
+      end else begin
+        if (waiting && phase == 2'd2) begin
+          waiting  <= 1'b0;
+          counting <= 1'b1;
+        end
+        if (counting) begin
+          for (int index = 0; index < 12; index++) begin
+            if (phase == 2'(index / 4) && lane_syndrome[index % 4] != 4'h0) failed[index] <= 1'b1;
+          end
+          if (phase == 2'd2) begin
+            frames <= frames - 10'd1;
+            if (frames == 10'd1) begin
+              counting  <= 1'b0;
+              finishing <= 1'b1;
+            end
+          end
+        end
       end
     end
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      state          <= MEASURE_IDLE;
-      frames           <= '0;
-      index            <= '0;
-      measure_done     <= 1'b0;
-      best_offset      <= '0;
-      best_errors      <= '0;
-      working_errors   <= '0;
-      candidate_valid  <= 1'b0;
-      candidate_index  <= '0;
-      candidate_errors <= '0;
-    end else begin
-      measure_done <= 1'b0;
-
-      // Compare one registered candidate per cycle
-      candidate_valid  <= state == MEASURE_SELECT;
-      candidate_index  <= index;
-      candidate_errors <= errors[index];
-      if (candidate_valid) begin
-        if (candidate_errors < best_errors) begin
-          best_errors <= candidate_errors;
-          best_offset <= candidate_index;
-        end
-        if (candidate_index == working_offset) working_errors <= candidate_errors;
-      end
-
-      if (measure_start) begin
-        frames <= measure_frames;
-        state  <= MEASURE_WAIT;
-      end else case (state)
-        MEASURE_IDLE: ;
-
-        // Start on a BX boundary so that every offset sees the same frames
-        MEASURE_WAIT: begin
-          if (phase == 2'd2) state <= MEASURE_COUNT;
-        end
-
-        MEASURE_COUNT: begin
-          if (phase == 2'd2) begin
-            frames <= frames - 1'b1;
-            if (frames == FRAME_BITS'(1)) begin
-              state       <= MEASURE_SELECT;
-              index       <= 4'd0;
-              best_errors <= '1;
-            end
-          end
-        end
-
-        // Pick the offset with the fewest errors
-        MEASURE_SELECT: begin
-          if (index == 4'd11) state <= MEASURE_FINISH;
-          index <= index + 4'd1;
-        end
-
-        MEASURE_FINISH: begin
-          state        <= MEASURE_IDLE;
-          measure_done <= 1'b1;
-        end
-
-        default: state <= MEASURE_IDLE;
-      endcase
+  // Report the first offset without errors
+  always_comb begin
+    measure_clean  = failed != '1;
+    measure_offset = '0;
+    for (int index = 11; index >= 0; index--) begin
+      if (!failed[index]) measure_offset = 4'(index);
     end
   end
 
 endmodule
 
 module eye_tracker #(
-  parameter int SCAN_FRAMES   = 256,
-  parameter int PROBE_FRAMES  = 256,
-  parameter int PROBE_ERRORS  = 2,
+  parameter int SCAN_FRAMES   = 4,
   parameter int SETTLE_CYCLES = 12,
   parameter int RESYNC_FRAMES = 4096,
-  parameter int TRACK_UNIT    = 1024,
   parameter int MINIMUM_EYE   = 8,
-  parameter int PROBE_GUARD   = 2
+  parameter int EDGE_MARGIN   = 12,
+  parameter int SWEEP_LIMIT   = 20,
+  parameter int CROSS_LIMIT   = 16,
+  parameter int WALK_MARGIN   = 8,
+  parameter int NARROW_SPAN   = 71,
+  parameter int PARK_LOW      = 24,
+  parameter int PARK_HIGH     = 103
 ) (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        restart,
-  input  logic        frame_tick,
   input  logic        in_sync,
   input  logic [15:0] track_interval,
+  input  logic        gap_start,
+  input  logic        frame_checked,
+  input  logic        frame_failed,
 
   output logic        measure_start,
   output logic [9:0]  measure_frames,
   input  logic        measure_done,
-  input  logic [3:0]  best_offset,
-  input  logic [5:0]  best_errors,
-  input  logic [5:0]  working_errors,
+  input  logic        measure_clean,
+  input  logic [3:0]  measure_offset,
 
   output logic        delay_load_n,
   output logic        delay_move,
+  output logic        delay_direction,
 
+  output logic        aligning,
   output logic        scanning,
-  output logic        probing,
-  output logic        found,
-  output logic [3:0]  found_offset,
-  output logic [6:0]  tap,
-  output logic [6:0]  left_edge,
-  output logic [6:0]  right_edge,
+  output logic        untracked,
+  output logic        zone_above,
+  output logic        offset_load,
+  output logic [3:0]  offset_value,
+  output logic        offset_up,
+  output logic        offset_down,
+  output logic [6:0]  parked_tap,
+  output logic [6:0]  zone_tap,
   output logic        scan_started,
-  output logic        probe_started
+  output logic        probe_started,
+  output logic        sweeping
 );
 
-  typedef enum logic [3:0] {
+  // Frames that must agree on one clean offset
+  localparam int OFFSET_FRAMES = 16;
+
+  // Cycles after the last step of a sweep until its last frame is judged
+  localparam int JUDGE_CYCLES = 9;
+
+  // Cycles after a sweep starts in which a failing frame was still sampled
+  // at the parked tap and does not count
+  localparam int BLIND_CYCLES = 3;
+
+  localparam logic signed [8:0] MARGIN = 9'(EDGE_MARGIN);
+  localparam logic signed [8:0] NEARER = 9'(SWEEP_LIMIT - EDGE_MARGIN + 1);
+
+  typedef enum logic [4:0] {
     TRACK_RESET,
-    TRACK_MOVE,
-    TRACK_PAUSE,
+    TRACK_LOAD,
     TRACK_SCAN,
     TRACK_SCAN_END,
     TRACK_CENTRE,
+    TRACK_MOVE,
+    TRACK_SETTLE,
     TRACK_OFFSET,
+    TRACK_START,
+    TRACK_OUT,
+    TRACK_JUDGE,
+    TRACK_AIM,
+    TRACK_CROSS_START,
+    TRACK_CROSS,
+    TRACK_BACK,
+    TRACK_CHOOSE,
+    TRACK_BAND,
+    TRACK_WAIT_SYNC,
     TRACK_HOLD,
-    TRACK_PROBE_LEFT,
-    TRACK_PROBE_RIGHT,
-    TRACK_PARK
+    TRACK_WALK
   } track_state_t;
 
   track_state_t state;
   track_state_t resume;
 
+  logic [6:0]  tap;
+  logic [6:0]  next_tap;
+  logic [6:0]  tap_up;
+  logic [6:0]  tap_down;
   logic [6:0]  target;
-  logic [1:0]  move_phase;
-  logic [4:0]  settle;
-  logic        below;
+  logic        retarget;
+  logic        go_up;
+  logic        go_down;
   logic        at_target;
+  logic        loading;
   logic        arrived;
+  logic [4:0]  wait_count;
+  logic        measuring;
 
   logic [7:0]  run_start;
   logic [7:0]  run_length;
   logic [7:0]  best_start;
   logic [7:0]  best_length;
   logic        best_whole;
-
-  logic        measuring;
-  logic        outward;
-  logic        seen_clean;
-  logic        done;
-  logic        clean;
-  logic        dirty;
-  logic        at_bottom;
-  logic        at_top;
-  logic        past_left;
-  logic        past_right;
   logic        better_run;
-  logic [6:0]  left_start;
-  logic [6:0]  right_start;
+  logic [6:0]  run_middle;
   logic [6:0]  centre;
+
+  logic [6:0]  tap_history [7];
+  logic [6:0]  window_far;
+
+  logic        sweep_down;
+  logic        bring_up;
+  logic        crossing;
+  logic        cross_pending;
+  logic        found;
+  logic [5:0]  sweep_clock;
+  logic [6:0]  start_tap;
+  logic        off_start;
+  logic        failing;
+  logic [1:0]  clean_run;
+  logic [6:0]  far_edge;
+
+  logic        low_found;
+  logic        high_found;
+  logic [6:0]  low_zone;
+  logic [6:0]  high_zone;
+  logic [6:0]  low_park;
+  logic [6:0]  high_park;
+  logic        low_in_band;
+  logic        high_in_band;
+  logic        low_nearer;
+  logic [7:0]  span;
+  logic [6:0]  walk_taps;
   logic        narrow;
-  logic [6:0]  scan_centre;
-  logic [6:0]  scan_right;
+
+  logic signed [8:0] found_signed;
+  logic signed [8:0] start_signed;
+  logic signed [8:0] aim;
+  logic signed [8:0] start_down;
+  logic signed [8:0] start_up;
+  logic signed [8:0] found_down;
+  logic signed [8:0] found_up;
+  logic [6:0]  aim_tap;
+  logic        out_of_range;
+  logic        below_band;
+  logic        above_band;
 
   logic [$clog2(RESYNC_FRAMES)-1:0] lost_frames;
-  logic [$clog2(TRACK_UNIT)-1:0]    unit_count;
-  logic [15:0]                      interval_left;
+  logic [15:0] silent_cycles;
 
-  // Register the results and comparisons that a measurement decides on
-  // The measure raises measure_done with its results, so the tracker acts a
-  // cycle later on registered copies, as tap and the edges hold still while
-  // a measurement runs.
+  // Step the delay line toward the target
+  // DIRECTION is set at least a cycle before MOVE rises and holds until
+  // after MOVE falls, when DELAYF takes the step, so a step takes two cycles.
+  // The target is compared a cycle ahead with the tap that the step in
+  // progress leaves, and a new target waits one cycle for its comparison.
+  // The taps one either side are kept in flops, so no adder lies before the
+  // comparison.
+  assign next_tap = !delay_move ? tap : delay_direction ? tap_down : tap_up;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      done <= 1'b0;
-    end else begin
-      done <= measure_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    clean      <= best_errors == 6'd0;
-    dirty      <= working_errors >= 6'(PROBE_ERRORS);
-    at_bottom  <= tap == 7'd0;
-    at_top     <= tap == 7'd127;
-    past_left  <= tap <= left_edge;
-    past_right <= tap >= right_edge;
-    better_run <= {run_start != 8'd0, run_length} > {best_whole, best_length};
-  end
-
-  // Derive targets a cycle ahead of their use
-  always_ff @(posedge clk) begin
-    left_start  <= left_edge + 7'(PROBE_GUARD + 1);
-    right_start <= right_edge - 7'(PROBE_GUARD + 1);
-    centre      <= 7'((8'(left_edge) + 8'(right_edge)) >> 1);
-    narrow      <= 8'(right_edge) - 8'(left_edge) < 8'(MINIMUM_EYE + 1);
-    scan_centre <= 7'(best_start + ((best_length - 8'd1) >> 1));
-    scan_right  <= best_start + best_length > 8'd127 ? 7'd127 : 7'(best_start + best_length);
-  end
-
-  // Step the delay line to the target
-  // The delay line only ever steps up: a lower tap is reached by reloading
-  // tap 0 and stepping up again. This keeps every step independent of when
-  // DELAYF takes its DIRECTION input, and every move happens while the data
-  // path is not using the link. Each step takes four cycles, and its decision
-  // in the third uses comparisons registered after the tap last changed.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+      tap             <= '0;
+      tap_up          <= 7'd1;
+      tap_down        <= 7'd127;
+      delay_load_n    <= 1'b0;
+      delay_move      <= 1'b0;
+      delay_direction <= 1'b0;
+      go_up           <= 1'b0;
+      go_down         <= 1'b0;
+      at_target       <= 1'b1;
+    end else if (loading) begin
       tap          <= '0;
+      tap_up       <= 7'd1;
+      tap_down     <= 7'd127;
       delay_load_n <= 1'b0;
       delay_move   <= 1'b0;
-      move_phase   <= '0;
-      settle       <= 5'(SETTLE_CYCLES);
-      below        <= 1'b0;
-      at_target    <= 1'b0;
-      arrived      <= 1'b0;
+      go_up        <= 1'b0;
+      go_down      <= 1'b0;
+      at_target    <= 1'b1;
     end else begin
-      below     <= target < tap;
-      at_target <= target == tap;
-      arrived   <= 1'b0;
-      if (delay_move || !delay_load_n || !at_target) settle <= 5'(SETTLE_CYCLES);
-      else if (settle != 5'd0)                       settle <= settle - 5'd1;
-
-      if (state == TRACK_RESET) begin
-        tap          <= '0;
-        delay_load_n <= 1'b0;
-        delay_move   <= 1'b0;
-        move_phase   <= '0;
-      end else if (state != TRACK_MOVE || arrived) begin
-        move_phase <= '0;
-      end else begin
-        move_phase <= move_phase + 2'd1;
-        if (move_phase == 2'd2) begin
-          if (at_target) begin
-            arrived <= settle == 5'd0;
-          end else if (below) begin
-            delay_load_n <= 1'b0;
-            tap          <= '0;
-          end else begin
-            delay_move <= 1'b1;
-          end
-        end
-        if (move_phase == 2'd3) begin
-          delay_load_n <= 1'b1;
-          delay_move   <= 1'b0;
-          if (delay_move) tap <= tap + 7'd1;
-        end
+      delay_load_n <= 1'b1;
+      go_up        <= target > next_tap;
+      go_down      <= target < next_tap;
+      at_target    <= target == next_tap;
+      if (delay_move) begin
+        delay_move <= 1'b0;
+        tap        <= next_tap;
+        tap_up     <= delay_direction ? tap : tap_up + 7'd1;
+        tap_down   <= delay_direction ? tap_down - 7'd1 : tap;
+      end else if (!retarget && (go_up || go_down)) begin
+        if (delay_direction == go_down) delay_move      <= 1'b1;
+        else                            delay_direction <= go_down;
       end
     end
   end
 
-  // Scan, centre and track the eye
+  assign arrived = at_target && !delay_move && !retarget;
+
+  assign sweeping = !bring_up && (state == TRACK_START || state == TRACK_OUT || state == TRACK_JUDGE
+                                  || state == TRACK_SETTLE || state == TRACK_AIM || state == TRACK_CROSS_START
+                                  || state == TRACK_CROSS || state == TRACK_BACK);
+
+  // Keep the taps at which the frame now judged was sampled
+  // A frame is judged four to seven cycles after its bits were sampled. A
+  // sweep moves one way only, so the oldest tap of that span is the one
+  // nearest to the parked tap, and a sweep places a zone up to two taps
+  // toward the parked tap, which only widens the margin.
+  always_ff @(posedge clk) begin
+    tap_history[0] <= tap;
+    for (int index = 1; index < 7; index++) tap_history[index] <= tap_history[index - 1];
+  end
+
+  assign window_far = tap_history[6];
+
+  // Derive the run, band and side decisions a cycle ahead
+  always_ff @(posedge clk) begin
+    better_run   <= run_length >= 8'(MINIMUM_EYE)
+                    && {run_start != 8'd0, run_length} > {best_whole, best_length};
+    run_middle   <= 7'(best_start + ((best_length - 8'd1) >> 1));
+    below_band   <= tap < 7'(PARK_LOW);
+    above_band   <= tap > 7'(PARK_HIGH);
+    low_park     <= 8'(low_zone) + 8'(EDGE_MARGIN) > 8'd127 ? 7'd127 : low_zone + 7'(EDGE_MARGIN);
+    high_park    <= high_zone < 7'(EDGE_MARGIN) ? 7'd0 : high_zone - 7'(EDGE_MARGIN);
+    low_in_band  <= low_found && 8'(low_zone) + 8'(EDGE_MARGIN) >= 8'(PARK_LOW)
+                    && 8'(low_zone) + 8'(EDGE_MARGIN) <= 8'(PARK_HIGH);
+    high_in_band <= high_found && 8'(high_zone) >= 8'(PARK_LOW + EDGE_MARGIN)
+                    && 8'(high_zone) <= 8'(PARK_HIGH + EDGE_MARGIN);
+    low_nearer   <= 8'(low_zone) + 8'(high_zone) >= 8'd128;
+    span         <= low_found && high_found ? 8'(high_zone) - 8'(low_zone)
+                  : low_found ? 8'd127 - 8'(low_zone) : 8'(high_zone);
+    walk_taps    <= span > 8'(2 * EDGE_MARGIN + WALK_MARGIN) ? 7'(span - 8'(2 * EDGE_MARGIN + WALK_MARGIN))
+                                                            : 7'd0;
+    narrow       <= !(low_found && high_found && span < 8'(NARROW_SPAN));
+  end
+
+  // Aim a sweep's parking tap
+  // A zone is parked beside. A sweep that saw no zone moves the parked tap
+  // only as far as its clean frames allow.
+  assign found_signed = $signed({2'b00, zone_tap});
+  assign start_signed = $signed({2'b00, start_tap});
+
+  // Form the candidates, then pick and clamp one, over two cycles
+  always_ff @(posedge clk) begin
+    start_down <= start_signed - NEARER;
+    start_up   <= start_signed + NEARER;
+    found_down <= found_signed + MARGIN;
+    found_up   <= found_signed - MARGIN;
+  end
+
+  always_comb begin
+    if (!found) aim = sweep_down ? start_down : start_up;
+    else        aim = sweep_down ? found_down : found_up;
+  end
+
+  always_ff @(posedge clk) begin
+    aim_tap      <= aim < 9'sd0 ? 7'd0 : aim > 9'sd127 ? 7'd127 : 7'(aim);
+    out_of_range <= aim < 9'sd1 || aim > 9'sd126;
+  end
+
+  // Count a failing frame only when part of it was sampled off the start tap,
+  // so a line error at the parked tap does not pass for the zone
+  always_ff @(posedge clk) off_start <= tap_history[1] != start_tap;
+
+  assign failing = frame_checked && frame_failed && sweep_clock >= 6'(BLIND_CYCLES) && off_start;
+
+  // Count the cycles since the last tracking gap
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      silent_cycles <= '0;
+      untracked     <= 1'b0;
+    end else begin
+      if (gap_start || !in_sync || scanning) silent_cycles <= '0;
+      else if (silent_cycles != '1)          silent_cycles <= silent_cycles + 16'd1;
+      untracked <= track_interval != 16'd0 && silent_cycles >= track_interval;
+    end
+  end
+
+  // Scan, park and track the eye
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state          <= TRACK_RESET;
-      resume         <= TRACK_SCAN;
+      resume         <= TRACK_RESET;
       target         <= '0;
+      retarget       <= 1'b1;
+      loading        <= 1'b1;
+      wait_count     <= '0;
+      measuring      <= 1'b0;
       measure_start  <= 1'b0;
       measure_frames <= 10'(SCAN_FRAMES);
-      measuring      <= 1'b0;
       run_start      <= '0;
       run_length     <= '0;
       best_start     <= '0;
       best_length    <= '0;
       best_whole     <= 1'b0;
-      left_edge      <= '0;
-      right_edge     <= 7'd127;
-      outward        <= 1'b1;
-      seen_clean     <= 1'b0;
-      scanning       <= 1'b1;
-      probing        <= 1'b0;
+      centre         <= '0;
+      sweep_down     <= 1'b1;
+      bring_up       <= 1'b1;
+      crossing       <= 1'b0;
+      cross_pending  <= 1'b0;
       found          <= 1'b0;
-      found_offset   <= '0;
+      sweep_clock    <= '0;
+      start_tap      <= '0;
+      clean_run      <= '0;
+      far_edge       <= '0;
+      zone_tap       <= '0;
+      parked_tap     <= '0;
+      zone_above     <= 1'b0;
+      low_found      <= 1'b0;
+      high_found     <= 1'b0;
+      low_zone       <= '0;
+      high_zone      <= '0;
       lost_frames    <= '0;
-      unit_count     <= '0;
-      interval_left  <= '0;
+      aligning       <= 1'b1;
+      scanning       <= 1'b1;
+      offset_load    <= 1'b0;
+      offset_value   <= '0;
+      offset_up      <= 1'b0;
+      offset_down    <= 1'b0;
       scan_started   <= 1'b0;
       probe_started  <= 1'b0;
     end else begin
       measure_start <= 1'b0;
-      found         <= 1'b0;
+      retarget      <= 1'b0;
+      offset_load   <= 1'b0;
+      offset_up     <= 1'b0;
+      offset_down   <= 1'b0;
       scan_started  <= 1'b0;
       probe_started <= 1'b0;
+      if (sweep_clock != '1) sweep_clock <= sweep_clock + 6'd1;
 
       if (restart && state != TRACK_RESET) begin
         state <= TRACK_RESET;
@@ -388,37 +464,41 @@ module eye_tracker #(
         case (state)
           // Load tap 0 and start a scan
           TRACK_RESET: begin
-            measuring    <= 1'b0;
-            scanning     <= 1'b1;
-            probing      <= 1'b0;
-            scan_started <= 1'b1;
-            target       <= '0;
-            run_length   <= '0;
-            best_length  <= '0;
-            best_whole   <= 1'b0;
-            resume       <= TRACK_SCAN;
-            state        <= TRACK_MOVE;
+            aligning      <= 1'b1;
+            scanning      <= 1'b1;
+            scan_started  <= 1'b1;
+            loading       <= 1'b1;
+            measuring     <= 1'b0;
+            bring_up      <= 1'b1;
+            cross_pending <= 1'b0;
+            target        <= '0;
+            retarget <= 1'b1;
+            run_length    <= '0;
+            best_length   <= '0;
+            best_whole    <= 1'b0;
+            wait_count    <= 5'(SETTLE_CYCLES);
+            state         <= TRACK_LOAD;
           end
 
-          // Wait for the delay line to reach the target
-          TRACK_MOVE: begin
-            if (arrived) state <= resume;
-          end
-
-          TRACK_PAUSE: state <= resume;
-
-          // Count errors at every tap and keep the best clean run
-          // A run whose edges both lie inside the delay range beats a wider
-          // run cut off by tap 0 or tap 127, because only its centre can be
-          // tracked from both sides.
-          TRACK_SCAN: begin
-            if (!measuring) begin
+          // Hold LOADN low for two cycles, then let the sampler settle
+          TRACK_LOAD: begin
+            wait_count <= wait_count - 5'd1;
+            if (wait_count == 5'(SETTLE_CYCLES - 1)) loading <= 1'b0;
+            if (wait_count == 5'd0) begin
               measure_start  <= 1'b1;
               measure_frames <= 10'(SCAN_FRAMES);
-              measuring      <= 1'b1;
-            end else if (done) begin
-              measuring <= 1'b0;
-              if (clean) begin
+              state          <= TRACK_SCAN;
+            end
+          end
+
+          // Step one tap per bin and keep the best clean run
+          // A run whose two ends lie inside the range beats a wider run cut
+          // off by tap 0 or tap 127. A run shorter than MINIMUM_EYE never
+          // counts. The run only picks the starting point of the sweeps that
+          // measure the eye, since a bin is clean at any offset.
+          TRACK_SCAN: begin
+            if (measure_done) begin
+              if (measure_clean) begin
                 if (run_length == 8'd0) run_start <= 8'(tap);
                 run_length <= run_length + 8'd1;
               end else if (run_length != 8'd0) begin
@@ -429,180 +509,274 @@ module eye_tracker #(
                 end
                 run_length <= '0;
               end
-              if (at_top) begin
-                resume <= TRACK_SCAN_END;
-                state  <= TRACK_PAUSE;
+              if (tap == 7'd127) begin
+                wait_count <= 5'd1;
+                state      <= TRACK_SCAN_END;
               end else begin
-                target <= tap + 7'd1;
-                resume <= TRACK_SCAN;
-                state  <= TRACK_MOVE;
+                target         <= tap + 7'd1;
+                retarget <= 1'b1;
+                measure_start  <= 1'b1;
+                measure_frames <= 10'(SCAN_FRAMES);
               end
             end
           end
 
           // Close a run that reaches tap 127
           TRACK_SCAN_END: begin
-            if (run_length != 8'd0 && {1'b0, run_length} > {best_whole, best_length}) begin
+            wait_count <= wait_count - 5'd1;
+            if (wait_count == 5'd1 && run_length >= 8'(MINIMUM_EYE)
+                && {1'b0, run_length} > {best_whole, best_length}) begin
               best_start  <= run_start;
               best_length <= run_length;
+              best_whole  <= 1'b0;
             end
-            resume <= TRACK_CENTRE;
-            state  <= TRACK_PAUSE;
+            if (wait_count == 5'd0) state <= TRACK_CENTRE;
           end
 
-          // Centre the tap in the chosen run
+          // Move to the middle of the chosen run
           TRACK_CENTRE: begin
             if (best_length < 8'(MINIMUM_EYE)) begin
               state <= TRACK_RESET;
             end else begin
-              left_edge  <= best_start == 8'd0 ? 7'd0 : 7'(best_start - 8'd1);
-              right_edge <= scan_right;
-              target     <= scan_centre;
+              centre     <= run_middle;
+              target     <= run_middle;
+              retarget <= 1'b1;
+              wait_count <= 5'(SETTLE_CYCLES);
               resume     <= TRACK_OFFSET;
               state      <= TRACK_MOVE;
             end
           end
 
-          // Pick the offset at the centre tap
+          // Wait for the delay line, then for wait_count more cycles
+          TRACK_MOVE: begin
+            if (arrived) state <= TRACK_SETTLE;
+          end
+
+          TRACK_SETTLE: begin
+            wait_count  <= wait_count - 5'd1;
+            sweep_clock <= '0;
+            if (wait_count == 5'd0) state <= resume;
+          end
+
+          // Take the one offset that stays clean in the middle of the run,
+          // then sweep down for the lower zone
           TRACK_OFFSET: begin
             if (!measuring) begin
               measure_start  <= 1'b1;
-              measure_frames <= 10'(SCAN_FRAMES);
+              measure_frames <= 10'(OFFSET_FRAMES);
               measuring      <= 1'b1;
-            end else if (done) begin
+            end else if (measure_done) begin
               measuring <= 1'b0;
-              if (!clean) begin
+              if (measure_clean) begin
+                offset_load  <= 1'b1;
+                offset_value <= measure_offset;
+                crossing     <= 1'b0;
+                sweep_down   <= 1'b1;
+                found        <= 1'b0;
+                state        <= TRACK_START;
+              end else begin
                 state <= TRACK_RESET;
-              end else begin
-                scanning       <= 1'b0;
-                found          <= 1'b1;
-                found_offset   <= best_offset;
-                lost_frames    <= '0;
-                unit_count     <= '0;
-                interval_left  <= track_interval;
-                state          <= TRACK_HOLD;
               end
             end
           end
 
-          // Wait for SYNC and for the next probe
-          TRACK_HOLD: begin
-            probing <= 1'b0;
-            if (frame_tick) begin
-              if (!in_sync) begin
-                lost_frames <= lost_frames + 1'b1;
-                if (lost_frames == '1) state <= TRACK_RESET;
+          // Aim the sweep at its limit, the end of the range at bring-up
+          TRACK_START: begin
+            if (bring_up)
+              target <= sweep_down ? 7'd0 : 7'd127;
+            else if (sweep_down)
+              target <= tap > 7'(SWEEP_LIMIT) ? tap - 7'(SWEEP_LIMIT) : 7'd0;
+            else
+              target <= tap < 7'(127 - SWEEP_LIMIT) ? tap + 7'(SWEEP_LIMIT) : 7'd127;
+            retarget    <= 1'b1;
+            sweep_clock <= '0;
+            start_tap   <= tap;
+            state       <= TRACK_OUT;
+          end
+
+          // Sweep outward until a frame fails, and stop there
+          TRACK_OUT: begin
+            if (failing) begin
+              zone_tap <= window_far;
+              found    <= 1'b1;
+              target   <= next_tap;
+              retarget <= 1'b1;
+              if (crossing) begin
+                offset_up   <= !sweep_down;
+                offset_down <= sweep_down;
+                clean_run   <= '0;
+                state       <= TRACK_CROSS_START;
               end else begin
-                lost_frames <= '0;
-                unit_count  <= unit_count + 1'b1;
-                if (unit_count == '1 && interval_left != 16'd0) interval_left <= interval_left - 16'd1;
-                if (track_interval != 16'd0 && interval_left == 16'd0) begin
-                  probing       <= 1'b1;
-                  probe_started <= 1'b1;
-                  interval_left <= track_interval;
-                  outward       <= 1'b1;
-                  seen_clean    <= 1'b0;
-                  target        <= left_start;
-                  resume        <= TRACK_PROBE_LEFT;
-                  state         <= TRACK_MOVE;
-                end
+                wait_count <= 5'd1;
+                resume     <= TRACK_AIM;
+                state      <= TRACK_SETTLE;
               end
+            end else if (arrived) begin
+              wait_count <= 5'(JUDGE_CYCLES);
+              state      <= TRACK_JUDGE;
             end
           end
 
-          // Probe outward to the first tap with errors, left side
-          TRACK_PROBE_LEFT: begin
-            if (!measuring) begin
-              measure_start  <= 1'b1;
-              measure_frames <= 10'(PROBE_FRAMES);
-              measuring      <= 1'b1;
-            end else if (done) begin
-              measuring <= 1'b0;
-              state     <= TRACK_MOVE;
-              if (outward) begin
-                if (dirty && seen_clean) begin
-                  left_edge  <= tap;
-                  outward    <= 1'b1;
-                  seen_clean <= 1'b0;
-                  target     <= right_start;
-                  resume     <= TRACK_PROBE_RIGHT;
-                end else if (dirty) begin
-                  outward <= 1'b0;
-                  target  <= tap + 7'd1;
-                end else if (at_bottom) begin
-                  left_edge  <= '0;
-                  seen_clean <= 1'b0;
-                  target     <= right_start;
-                  resume     <= TRACK_PROBE_RIGHT;
-                end else begin
-                  seen_clean <= 1'b1;
-                  target     <= tap - 7'd1;
-                end
-              end else begin
-                if (!dirty) begin
-                  left_edge  <= tap - 7'd1;
-                  outward    <= 1'b1;
-                  seen_clean <= 1'b0;
-                  target     <= right_start;
-                  resume     <= TRACK_PROBE_RIGHT;
-                end else if (past_right) begin
-                  state <= TRACK_RESET;
-                end else begin
-                  target <= tap + 7'd1;
-                end
-              end
+          // Judge the frames sampled at the last taps
+          TRACK_JUDGE: begin
+            wait_count <= wait_count - 5'd1;
+            if (failing) begin
+              zone_tap   <= window_far;
+              found      <= 1'b1;
+              wait_count <= 5'd1;
+              resume     <= TRACK_AIM;
+              state      <= TRACK_SETTLE;
+            end else if (wait_count == 5'd0) begin
+              wait_count <= 5'd1;
+              resume     <= TRACK_AIM;
+              state      <= TRACK_SETTLE;
             end
           end
 
-          // Probe outward to the first tap with errors, right side
-          TRACK_PROBE_RIGHT: begin
-            if (!measuring) begin
-              measure_start  <= 1'b1;
-              measure_frames <= 10'(PROBE_FRAMES);
-              measuring      <= 1'b1;
-            end else if (done) begin
-              measuring <= 1'b0;
-              state     <= TRACK_MOVE;
-              if (outward) begin
-                if (dirty && seen_clean) begin
-                  right_edge <= tap;
-                  resume     <= TRACK_PARK;
-                  state      <= TRACK_PAUSE;
-                end else if (dirty) begin
-                  outward <= 1'b0;
-                  target  <= tap - 7'd1;
-                end else if (at_top) begin
-                  right_edge <= 7'd127;
-                  resume     <= TRACK_PARK;
-                  state      <= TRACK_PAUSE;
-                end else begin
-                  seen_clean <= 1'b1;
-                  target     <= tap + 7'd1;
-                end
-              end else begin
-                if (!dirty) begin
-                  right_edge <= tap + 7'd1;
-                  resume     <= TRACK_PARK;
-                  state      <= TRACK_PAUSE;
-                end else if (past_left) begin
-                  state <= TRACK_RESET;
-                end else begin
-                  target <= tap - 7'd1;
-                end
-              end
+          // Cross the zone at the next offset until three frames are clean
+          // The first of them was sampled on the far side of the zone, and the
+          // tap parks EDGE_MARGIN beyond its oldest tap. Three frames make a
+          // chance code word inside the zone rare. More delay shows each bit
+          // one UI later, so the frame ends one bit later after a crossing
+          // upward.
+          TRACK_CROSS_START: begin
+            if (sweep_down) target <= tap > 7'(CROSS_LIMIT) ? tap - 7'(CROSS_LIMIT) : 7'd0;
+            else            target <= tap < 7'(127 - CROSS_LIMIT) ? tap + 7'(CROSS_LIMIT) : 7'd127;
+            retarget <= 1'b1;
+            state    <= TRACK_CROSS;
+          end
+
+          TRACK_CROSS: begin
+            if (frame_checked) clean_run <= frame_failed ? 2'd0 : clean_run == 2'd3 ? 2'd3 : clean_run + 2'd1;
+            if (frame_checked && !frame_failed && clean_run == 2'd0) far_edge <= window_far;
+            if (frame_checked && !frame_failed && clean_run == 2'd2) begin
+              zone_tap      <= far_edge;
+              target        <= sweep_down ? far_edge - 7'(EDGE_MARGIN) : far_edge + 7'(EDGE_MARGIN);
+              retarget      <= 1'b1;
+              zone_above    <= sweep_down;
+              cross_pending <= 1'b0;
+              state         <= TRACK_BACK;
+            end else if (arrived) begin
+              state <= TRACK_RESET;
             end
           end
 
-          // Park midway between the edges, or rescan if the eye is lost
-          // An edge beyond the delay range is taken at tap 0 or 127, which
-          // keeps the tap inside the clean run until the eye narrows.
-          TRACK_PARK: begin
-            if (narrow) begin
+          // Park beside the zone, or go on with the bring-up
+          TRACK_AIM: begin
+            if (bring_up && sweep_down) begin
+              low_found  <= found;
+              low_zone   <= zone_tap;
+              sweep_down <= 1'b0;
+              found      <= 1'b0;
+              target     <= centre;
+              retarget   <= 1'b1;
+              wait_count <= 5'(SETTLE_CYCLES);
+              resume     <= TRACK_START;
+              state      <= TRACK_MOVE;
+            end else if (bring_up) begin
+              high_found <= found;
+              high_zone  <= zone_tap;
+              wait_count <= 5'd1;
+              resume     <= TRACK_CHOOSE;
+              state      <= TRACK_SETTLE;
+            end else if (found && out_of_range) begin
               state <= TRACK_RESET;
             end else begin
-              target <= centre;
-              resume <= TRACK_HOLD;
-              state  <= TRACK_MOVE;
+              target <= aim_tap;
+              retarget <= 1'b1;
+              state  <= TRACK_BACK;
+            end
+          end
+
+          // Park on the side that lies in the band, or nearer the middle
+          TRACK_CHOOSE: begin
+            if (!low_found && !high_found) begin
+              state <= TRACK_RESET;
+            end else begin
+              if (low_found && (!high_found || low_in_band && (!high_in_band || low_nearer)
+                                || !low_in_band && !high_in_band && low_nearer)) begin
+                zone_above <= 1'b0;
+                zone_tap   <= low_zone;
+                target     <= low_park;
+                retarget <= 1'b1;
+              end else begin
+                zone_above <= 1'b1;
+                zone_tap   <= high_zone;
+                target     <= high_park;
+                retarget <= 1'b1;
+              end
+              state <= TRACK_BACK;
+            end
+          end
+
+          // Return to the parking tap
+          TRACK_BACK: begin
+            if (arrived) begin
+              parked_tap <= tap;
+              if (bring_up) begin
+                lost_frames <= '0;
+                aligning    <= 1'b0;
+                state       <= TRACK_WAIT_SYNC;
+              end else begin
+                wait_count <= 5'd1;
+                resume     <= TRACK_BAND;
+                state      <= TRACK_SETTLE;
+              end
+            end
+          end
+
+          // Change side when the parked tap has left the band
+          // Toward the drift the aligner walks through the eye toward the
+          // zone on the other side, otherwise it crosses the zone that it
+          // tracks in the next gap.
+          TRACK_BAND: begin
+            if (above_band && zone_above || below_band && !zone_above) begin
+              target     <= zone_above ? tap - walk_taps : tap + walk_taps;
+              retarget <= 1'b1;
+              zone_above <= !zone_above;
+              state      <= TRACK_WALK;
+            end else begin
+              if ((above_band || below_band) && narrow) cross_pending <= 1'b1;
+              state <= TRACK_HOLD;
+            end
+          end
+
+          // Walk through the eye, using every frame on the way
+          TRACK_WALK: begin
+            if (arrived) begin
+              parked_tap <= tap;
+              state      <= TRACK_HOLD;
+            end
+          end
+
+          // Leave the scan once delineation reaches SYNC
+          TRACK_WAIT_SYNC: begin
+            if (in_sync) begin
+              scanning    <= 1'b0;
+              bring_up    <= 1'b0;
+              lost_frames <= '0;
+              state       <= TRACK_HOLD;
+            end else if (frame_checked) begin
+              lost_frames <= lost_frames + 1'b1;
+              if (lost_frames == '1) state <= TRACK_RESET;
+            end
+          end
+
+          // Sweep in each tracking gap and follow SYNC
+          TRACK_HOLD: begin
+            if (gap_start && in_sync) begin
+              probe_started <= 1'b1;
+              crossing      <= cross_pending;
+              sweep_down    <= !zone_above;
+              found         <= 1'b0;
+              state         <= TRACK_START;
+            end else if (frame_checked) begin
+              if (in_sync) begin
+                lost_frames <= '0;
+              end else begin
+                lost_frames <= lost_frames + 1'b1;
+                if (lost_frames == '1) state <= TRACK_RESET;
+              end
             end
           end
 
@@ -616,12 +790,9 @@ endmodule
 // verilator lint_on DECLFILENAME
 
 module return_aligner #(
-  parameter int SCAN_FRAMES   = 256,
-  parameter int PROBE_FRAMES  = 256,
-  parameter int PROBE_ERRORS  = 2,
+  parameter int SCAN_FRAMES   = 4,
   parameter int SETTLE_CYCLES = 12,
-  parameter int RESYNC_FRAMES = 4096,
-  parameter int TRACK_UNIT    = 1024
+  parameter int RESYNC_FRAMES = 4096
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -633,20 +804,22 @@ module return_aligner #(
 
   input  logic        restart,
   input  logic [15:0] track_interval,
+  input  logic        gap_start,
+  input  logic        gap_frame,
+  input  logic        gap_last,
 
   output logic        frame_valid,
   output logic [7:0]  frame_payload,
   output logic [3:0]  syndrome,
   output logic        frame_usable,
-  output logic        frame_probed,
 
   output logic [1:0]  align_state,
   output logic        scanning,
-  output logic        probing,
+  output logic        untracked,
+  output logic        zone_above,
   output logic [3:0]  offset,
-  output logic [6:0]  tap,
-  output logic [6:0]  left_edge,
-  output logic [6:0]  right_edge,
+  output logic [6:0]  parked_tap,
+  output logic [6:0]  zone_tap,
   output logic        sync_lost,
   output logic        scan_started,
   output logic        probe_started
@@ -663,11 +836,14 @@ module return_aligner #(
   logic        measure_start;
   logic [9:0]  measure_frames;
   logic        measure_done;
-  logic [3:0]  best_offset;
-  logic [5:0]  best_errors;
-  logic [5:0]  working_errors;
-  logic        found;
-  logic [3:0]  found_offset;
+  logic        measure_clean;
+  logic [3:0]  measure_offset;
+  logic        offset_load;
+  logic [3:0]  offset_value;
+  logic        offset_up;
+  logic        offset_down;
+  logic        aligning;
+  logic        sweeping;
 
   logic        working;
   logic [7:0]  working_frame;
@@ -675,8 +851,7 @@ module return_aligner #(
   logic [4:0]  good_count;
   logic [2:0]  bad_count;
   logic [3:0]  next_offset;
-
-  assign delay_direction = 1'b0;
+  logic [3:0]  previous_offset;
 
   // Register the sampler word and keep the bits before it
   always_ff @(posedge clk or posedge rst) begin
@@ -693,10 +868,7 @@ module return_aligner #(
 
   assign window = {history, word_q};
 
-  syndrome_measure #(
-    .FRAME_BITS (10),
-    .ERROR_BITS (6)
-  ) measure (
+  syndrome_measure measure (
     .clk            (clk),
     .rst            (rst),
     .window         (window),
@@ -704,51 +876,60 @@ module return_aligner #(
     .lane_syndrome  (lane_syndrome),
     .measure_start  (measure_start),
     .measure_frames (measure_frames),
-    .working_offset (offset),
     .measure_done   (measure_done),
-    .best_offset    (best_offset),
-    .best_errors    (best_errors),
-    .working_errors (working_errors)
+    .measure_clean  (measure_clean),
+    .measure_offset (measure_offset)
   );
 
   eye_tracker #(
     .SCAN_FRAMES   (SCAN_FRAMES),
-    .PROBE_FRAMES  (PROBE_FRAMES),
-    .PROBE_ERRORS  (PROBE_ERRORS),
     .SETTLE_CYCLES (SETTLE_CYCLES),
-    .RESYNC_FRAMES (RESYNC_FRAMES),
-    .TRACK_UNIT    (TRACK_UNIT)
+    .RESYNC_FRAMES (RESYNC_FRAMES)
   ) tracker (
-    .clk            (clk),
-    .rst            (rst),
-    .restart        (restart),
-    .frame_tick     (phase == 2'd2),
-    .in_sync        (align_state == ALIGN_SYNC),
-    .track_interval (track_interval),
-    .measure_start  (measure_start),
-    .measure_frames (measure_frames),
-    .measure_done   (measure_done),
-    .best_offset    (best_offset),
-    .best_errors    (best_errors),
-    .working_errors (working_errors),
-    .delay_load_n   (delay_load_n),
-    .delay_move     (delay_move),
-    .scanning       (scanning),
-    .probing        (probing),
-    .found          (found),
-    .found_offset   (found_offset),
-    .tap            (tap),
-    .left_edge      (left_edge),
-    .right_edge     (right_edge),
-    .scan_started   (scan_started),
-    .probe_started  (probe_started)
+    .clk             (clk),
+    .rst             (rst),
+    .restart         (restart),
+    .in_sync         (align_state == ALIGN_SYNC),
+    .track_interval  (track_interval),
+    .gap_start       (gap_start),
+    .frame_checked   (frame_valid),
+    .frame_failed    (syndrome != 4'h0),
+    .measure_start   (measure_start),
+    .measure_frames  (measure_frames),
+    .measure_done    (measure_done),
+    .measure_clean   (measure_clean),
+    .measure_offset  (measure_offset),
+    .delay_load_n    (delay_load_n),
+    .delay_move      (delay_move),
+    .delay_direction (delay_direction),
+    .aligning        (aligning),
+    .scanning        (scanning),
+    .untracked       (untracked),
+    .zone_above      (zone_above),
+    .offset_load     (offset_load),
+    .offset_value    (offset_value),
+    .offset_up       (offset_up),
+    .offset_down     (offset_down),
+    .parked_tap      (parked_tap),
+    .zone_tap        (zone_tap),
+    .scan_started    (scan_started),
+    .probe_started   (probe_started),
+    .sweeping        (sweeping)
   );
+
+`ifndef SYNTHESIS
+  // Check that a sweep has parked again by the last ignored gap frame
+  always @(posedge clk)
+    if (frame_valid && gap_frame && gap_last && sweeping)
+      $error("%m: sweep still running at the end of a tracking gap");
+`endif
 
   // Take the frame that ends in this word at the working offset
   assign working          = phase == offset[3:2];
   assign working_frame    = window[14 - 32'(offset[1:0]) -: 8];
   assign working_syndrome = lane_syndrome[offset[1:0]];
   assign next_offset      = offset == 4'd11 ? 4'd0 : offset + 4'd1;
+  assign previous_offset  = offset == 4'd0 ? 4'd11 : offset - 4'd1;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -756,19 +937,19 @@ module return_aligner #(
       frame_payload <= '0;
       syndrome      <= '0;
       frame_usable  <= 1'b0;
-      frame_probed  <= 1'b0;
     end else begin
       frame_valid <= working;
       if (working) begin
         frame_payload <= working_frame;
         syndrome      <= working_syndrome;
-        frame_usable  <= align_state == ALIGN_SYNC && !probing && !scanning;
-        frame_probed  <= probing;
+        frame_usable  <= align_state == ALIGN_SYNC && !aligning;
       end
     end
   end
 
   // Delineate on the registered frame at the working offset
+  // The tracker sets the offset after a scan and moves it by one bit when
+  // it crosses a zone inside a tracking gap. Ignored gap frames are skipped.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       align_state <= ALIGN_SCAN;
@@ -778,13 +959,15 @@ module return_aligner #(
       sync_lost   <= 1'b0;
     end else begin
       sync_lost <= 1'b0;
-      if (found) begin
-        align_state <= ALIGN_PRESYNC;
-        offset      <= found_offset;
-        good_count  <= '0;
-      end else if (scanning) begin
+      if (aligning) begin
         align_state <= ALIGN_SCAN;
-      end else if (frame_valid && !frame_probed) begin
+        good_count  <= '0;
+        if (offset_load) offset <= offset_value;
+      end else if (offset_up || offset_down) begin
+        offset <= offset_up ? next_offset : previous_offset;
+      end else if (align_state == ALIGN_SCAN) begin
+        align_state <= ALIGN_PRESYNC;
+      end else if (frame_valid && !gap_frame) begin
         case (align_state)
           ALIGN_HUNT: begin
             if (syndrome == 4'h0) begin

@@ -8,7 +8,10 @@ module return_decode (
   input  logic [7:0]  frame_payload,
   input  logic [3:0]  syndrome,
   input  logic        frame_usable,
-  input  logic        frame_probed,
+
+  output logic        gap_start,
+  output logic        gap_frame,
+  output logic        gap_last,
 
   output logic        frame_busy,
   output logic        decoded,
@@ -45,18 +48,42 @@ module return_decode (
   parse_state_t parse_state;
   logic [3:0]   remaining;
   logic [5:0]   crc;
+  logic [5:0]   ignore_count;
+  logic         ignored;
+  logic         track_end;
+  logic [7:0]   since_track;
 
   // Correct the payload and descramble it
   assign bad       = hamming_uncorrectable(syndrome);
   assign scrambled = frame_payload ^ hamming_flip(syndrome);
 
-  // A frame after an uncorrectable one is suspect, and so is the first one
-  // after a probe, since the descrambler has seen frames from probe taps.
+  // Count the ignored frames of a tracking gap
+  assign gap_frame = ignore_count != 6'd0;
+  assign gap_last  = ignore_count == 6'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ignore_count <= '0;
+      gap_start    <= 1'b0;
+      since_track  <= '1;
+    end else begin
+      gap_start <= track_end;
+      if (track_end)                     ignore_count <= 6'(TRACK_IGNORED);
+      else if (frame_valid && gap_frame) ignore_count <= ignore_count - 6'd1;
+      if (track_end)                          since_track <= '0;
+      else if (frame_valid && since_track != '1) since_track <= since_track + 8'd1;
+    end
+  end
+
+  // Decode the frame, or skip it inside a gap
+  // A frame after an uncorrectable one is suspect, ignored or not. An
+  // ignored frame keeps the busy of the frame before it.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       scrambled_history <= '0;
       suspect_next      <= 1'b1;
       decoded           <= 1'b0;
+      ignored           <= 1'b0;
       used              <= 1'b0;
       corrected         <= 1'b0;
       uncorrectable     <= 1'b0;
@@ -67,14 +94,16 @@ module return_decode (
       decoded <= frame_valid;
       if (frame_valid) begin
         scrambled_history <= scrambled[6:0];
-        suspect_next      <= bad || frame_probed;
+        suspect_next      <= bad;
         payload           <= descramble(scrambled_history, scrambled);
-        used              <= frame_usable;
-        corrected         <= frame_usable && syndrome != 4'h0 && !bad;
-        uncorrectable     <= frame_usable && bad;
-        suspect           <= frame_usable && suspect_next && !bad;
-        frame_busy        <= !frame_usable || bad || suspect_next
-                             || (scrambled[7] ^ scrambled_history[5] ^ scrambled_history[6]);
+        ignored           <= gap_frame;
+        used              <= frame_usable && !gap_frame;
+        corrected         <= frame_usable && !gap_frame && syndrome != 4'h0 && !bad;
+        uncorrectable     <= frame_usable && !gap_frame && bad;
+        suspect           <= frame_usable && !gap_frame && suspect_next && !bad;
+        if (!gap_frame || !frame_usable)
+          frame_busy <= !frame_usable || bad || suspect_next
+                        || (scrambled[7] ^ scrambled_history[5] ^ scrambled_history[6]);
       end
     end
   end
@@ -83,6 +112,13 @@ module return_decode (
   assign symbol     = payload[5:0];
   assign busy_bit   = decoded && symbol_ok && payload[7];
   assign ack_strobe = decoded && symbol_ok && payload[6];
+
+  // Recognise the CRC symbol of a TRACK message
+  // A TRACK closer than TRACK_SPACING frames to the last one is taken from a
+  // message body that the parser misframed after a dropped frame, and is
+  // dropped itself.
+  assign track_end = decoded && symbol_ok && parse_state == PARSE_CHECK && message_type == SYM_TRACK
+                     && symbol == crc && since_track >= 8'(TRACK_SPACING);
 
   // Parse the 6-bit message channel
   always_ff @(posedge clk or posedge rst) begin
@@ -97,7 +133,9 @@ module return_decode (
     end else begin
       message_valid   <= 1'b0;
       message_dropped <= 1'b0;
-      if (decoded) begin
+      if (decoded && ignored) begin
+        parse_state <= PARSE_READY;
+      end else if (decoded) begin
         if (!symbol_ok) begin
           if (parse_state == PARSE_BODY || parse_state == PARSE_CHECK) message_dropped <= 1'b1;
           parse_state <= PARSE_WAIT_IDLE;
@@ -117,6 +155,7 @@ module return_decode (
                   SYM_ACK:      remaining <= 4'(ACK_BODY_SYMBOLS);
                   SYM_BUFFER:   remaining <= 4'(BUFFER_BODY_SYMBOLS);
                   SYM_SC_REPLY: remaining <= 4'(SC_REPLY_BODY_SYMBOLS);
+                  SYM_TRACK:    parse_state <= PARSE_CHECK;
                   default: begin
                     message_dropped <= 1'b1;
                     parse_state     <= PARSE_WAIT_IDLE;
@@ -133,8 +172,8 @@ module return_decode (
             end
 
             PARSE_CHECK: begin
-              if (symbol == crc) message_valid   <= 1'b1;
-              else               message_dropped <= 1'b1;
+              if (symbol != crc || message_type == SYM_TRACK && !track_end) message_dropped <= 1'b1;
+              else if (message_type != SYM_TRACK)                           message_valid   <= 1'b1;
               parse_state <= PARSE_WAIT_IDLE;
             end
 
@@ -151,12 +190,9 @@ endmodule
 // verilator lint_off DECLFILENAME
 module return_link_unit #(
   parameter int RECORD_DEPTH  = 512,
-  parameter int SCAN_FRAMES   = 256,
-  parameter int PROBE_FRAMES  = 256,
-  parameter int PROBE_ERRORS  = 2,
+  parameter int SCAN_FRAMES   = 4,
   parameter int SETTLE_CYCLES = 12,
-  parameter int RESYNC_FRAMES = 4096,
-  parameter int TRACK_UNIT    = 1024
+  parameter int RESYNC_FRAMES = 4096
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -172,7 +208,6 @@ module return_link_unit #(
   output logic        busy,
   output logic        in_sync,
   output logic        scanning,
-  output logic        probing,
 
   output logic        ack_pending,
   output logic [31:0] ack_orbit,
@@ -199,12 +234,15 @@ module return_link_unit #(
   logic [7:0]  frame_payload;
   logic [3:0]  syndrome;
   logic        frame_usable;
-  logic        frame_probed;
+  logic        gap_start;
+  logic        gap_frame;
+  logic        gap_last;
+  logic        untracked;
+  logic        zone_above;
   logic [1:0]  align_state;
   logic [3:0]  offset;
-  logic [6:0]  tap;
-  logic [6:0]  left_edge;
-  logic [6:0]  right_edge;
+  logic [6:0]  parked_tap;
+  logic [6:0]  zone_tap;
   logic        sync_lost;
   logic        scan_started;
   logic        probe_started;
@@ -240,11 +278,8 @@ module return_link_unit #(
 
   return_aligner #(
     .SCAN_FRAMES   (SCAN_FRAMES),
-    .PROBE_FRAMES  (PROBE_FRAMES),
-    .PROBE_ERRORS  (PROBE_ERRORS),
     .SETTLE_CYCLES (SETTLE_CYCLES),
-    .RESYNC_FRAMES (RESYNC_FRAMES),
-    .TRACK_UNIT    (TRACK_UNIT)
+    .RESYNC_FRAMES (RESYNC_FRAMES)
   ) aligner (
     .clk             (clk),
     .rst             (rst),
@@ -254,18 +289,20 @@ module return_link_unit #(
     .delay_direction (delay_direction),
     .restart         (restart),
     .track_interval  (track_interval),
+    .gap_start       (gap_start),
+    .gap_frame       (gap_frame),
+    .gap_last        (gap_last),
     .frame_valid     (frame_valid),
     .frame_payload   (frame_payload),
     .syndrome        (syndrome),
     .frame_usable    (frame_usable),
-    .frame_probed    (frame_probed),
     .align_state     (align_state),
     .scanning        (scanning),
-    .probing         (probing),
+    .untracked       (untracked),
+    .zone_above      (zone_above),
     .offset          (offset),
-    .tap             (tap),
-    .left_edge       (left_edge),
-    .right_edge      (right_edge),
+    .parked_tap      (parked_tap),
+    .zone_tap        (zone_tap),
     .sync_lost       (sync_lost),
     .scan_started    (scan_started),
     .probe_started   (probe_started)
@@ -278,7 +315,9 @@ module return_link_unit #(
     .frame_payload   (frame_payload),
     .syndrome        (syndrome),
     .frame_usable    (frame_usable),
-    .frame_probed    (frame_probed),
+    .gap_start       (gap_start),
+    .gap_frame       (gap_frame),
+    .gap_last        (gap_last),
     .frame_busy      (frame_busy),
     .decoded         (decoded),
     .used            (used),
@@ -294,7 +333,12 @@ module return_link_unit #(
   );
 
   assign in_sync = align_state == ALIGN_SYNC;
-  assign busy    = frame_busy || !in_sync || scanning || probing;
+
+  // Register busy, so the card's merge of 16 links starts from a flop
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) busy <= 1'b1;
+    else     busy <= frame_busy || !in_sync || scanning;
+  end
 
   // Hand acknowledges and buffer levels to the report
   always_ff @(posedge clk or posedge rst) begin
@@ -397,8 +441,8 @@ module return_link_unit #(
   // Read one statistic
   always_ff @(posedge clk) begin
     case (stat_address)
-      LINK_STATE:         stat_data <= {20'b0, offset, 3'b0, probing, scanning, 1'b0, align_state};
-      LINK_EYE:           stat_data <= {9'b0, tap, 1'b0, right_edge, 1'b0, left_edge};
+      LINK_STATE:         stat_data <= {20'b0, offset, 2'b0, zone_above, untracked, scanning, 1'b0, align_state};
+      LINK_EYE:           stat_data <= {17'b0, zone_tap, 1'b0, parked_tap};
       LINK_RECORD_LEVEL:  stat_data <= 32'(record_stored) + 32'(record_valid);
       LINK_REQUEST_LEVEL: stat_data <= 32'(request_level);
       default:            stat_data <= counters[stat_address];

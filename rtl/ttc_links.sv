@@ -3,13 +3,10 @@
 module ttc_links #(
   parameter int          QUEUE_DEPTH            = 512,
   parameter int          RECORD_DEPTH           = 512,
-  parameter int          SCAN_FRAMES            = 256,
-  parameter int          PROBE_FRAMES           = 256,
-  parameter int          PROBE_ERRORS           = 2,
+  parameter int          SCAN_FRAMES            = 4,
   parameter int          SETTLE_CYCLES          = 12,
   parameter int          RESYNC_FRAMES          = 4096,
-  parameter int          TRACK_UNIT             = 1024,
-  parameter logic [15:0] TRACK_INTERVAL_DEFAULT = 16'd40000
+  parameter logic [15:0] TRACK_INTERVAL_DEFAULT = 16'd2000
 ) (
   input  logic        tx_clk,
   input  logic        tx_sclk_right,
@@ -102,11 +99,9 @@ module ttc_links #(
 
   logic [15:0] link_busy;
   logic [15:0] busy_links;
-  logic [15:0] link_probing;
   logic [15:0] unit_sync;
   logic [15:0] unit_scanning;
   logic [15:0] busy_seen;
-  logic [15:0] probing_seen;
   logic [31:0] accepted_count;
   logic [31:0] rejected_count;
   logic [31:0] report_count;
@@ -325,11 +320,8 @@ module ttc_links #(
     return_link_unit #(
       .RECORD_DEPTH  (RECORD_DEPTH),
       .SCAN_FRAMES   (SCAN_FRAMES),
-      .PROBE_FRAMES  (PROBE_FRAMES),
-      .PROBE_ERRORS  (PROBE_ERRORS),
       .SETTLE_CYCLES (SETTLE_CYCLES),
-      .RESYNC_FRAMES (RESYNC_FRAMES),
-      .TRACK_UNIT    (TRACK_UNIT)
+      .RESYNC_FRAMES (RESYNC_FRAMES)
     ) unit (
       .clk             (tx_clk),
       .rst             (tx_rst),
@@ -342,7 +334,6 @@ module ttc_links #(
       .busy            (link_busy[n]),
       .in_sync         (unit_sync[n]),
       .scanning        (unit_scanning[n]),
-      .probing         (link_probing[n]),
       .ack_pending     (ack_pending[n]),
       .ack_orbit       (ack_orbit[n]),
       .ack_take        (scan_take[n]),
@@ -365,12 +356,10 @@ module ttc_links #(
       link_sync     <= '0;
       link_scanning <= '1;
       busy_seen     <= '1;
-      probing_seen  <= '0;
     end else begin
       link_sync     <= unit_sync;
       link_scanning <= unit_scanning;
       busy_seen     <= link_busy;
-      probing_seen  <= link_probing;
     end
   end
 
@@ -494,7 +483,7 @@ module ttc_links #(
       end
       REG_CARD_STATUS:    global_data = {28'b0, busy_downlink, busy_calibration, busy_holdover, card_busy};
       REG_LINK_SYNC:      global_data = 32'(link_sync);
-      REG_LINK_SCANNING:  global_data = 32'(link_scanning | probing_seen);
+      REG_LINK_SCANNING:  global_data = 32'(link_scanning);
       REG_LINK_BUSY:      global_data = 32'(busy_seen);
       REG_RESCAN: begin
         global_data     = '0;
