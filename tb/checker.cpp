@@ -241,7 +241,7 @@ void Checker::return_frame(int link, const ReturnFrameRecord& record)
 {
     LinkState& state = links_[link];
 
-    // busy intervals as sent
+    // busy intervals as the card must take them
     if (record.busy) {
         if (!state.busy.empty() && state.busy.back().open) {
             state.busy.back().end = record.first_bit;
@@ -253,10 +253,21 @@ void Checker::return_frame(int link, const ReturnFrameRecord& record)
     }
 
     // A frame with errors may read as busy at the card, and so may the next.
-    if (record.errors > 0) {
-        disturb(record.first_bit - kBusyReachBack - kBx, record.first_bit + 2 * kBx + kBusyBound, false,
-                "return-link error");
-        state.errored.push_back(record.first_bit);
+    // An ignored gap frame keeps the busy before it, and only an uncorrectable
+    // last one reaches past the gap, through the suspect frame after it. The
+    // last one is counted from the card's side, since a front-end reset in a
+    // gap leaves the frames after it without a gap number.
+    state.ignored_run = record.ignored ? state.ignored_run + 1 : 0;
+    bool reaches = record.errors > 0 && !record.ignored;
+    double from = record.first_bit;
+    if (record.errors > 0 && record.ignored && state.ignored_run == ttc::kTrackIgnored &&
+        ttc::decode_frame12(record.frame).status == ttc::FrameStatus::Uncorrectable) {
+        reaches = true;
+        from += kBx;
+    }
+    if (reaches) {
+        disturb(from - kBusyReachBack - kBx, from + 2 * kBx + kBusyBound, false, "return-link error");
+        state.errored.push_back(from);
     }
 
     auto message = state.sent_parser.push(record.symbol, true);

@@ -99,7 +99,8 @@ public:
     void close_window(std::size_t id, double end);
     void set_link_enable(uint16_t mask) { config_.link_enable = mask; }
     // The card may count a link as busy in the span for a reason of its own,
-    // as while it scans, probes or is out of SYNC, and may lose its frames then
+    // as while it scans or is out of SYNC, and may lose its frames then.
+    // Sweeps in tracking gaps are no such reason.
     void link_may_be_busy(int link, double begin, double end) { links_[link].may_busy.emplace_back(begin, end); }
     // The same, for a span whose end is not known yet
     std::size_t open_link_busy(int link, double begin);
@@ -198,6 +199,7 @@ private:
         bool timing_deadline = false;
         std::vector<BusyInterval> busy;
         std::vector<double> errored;
+        int ignored_run = 0;       // ignored gap frames in a row up to this one
         std::vector<std::pair<double, double>> may_busy;
         double last_frame = 0;
         ttc::ReturnChannelParser sent_parser;

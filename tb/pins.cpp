@@ -455,18 +455,17 @@ void ReturnDriver::set_bit_error_rate(double ber, uint64_t seed)
 
 void ReturnDriver::refill()
 {
-    uint16_t frame = front_end_.next_return_frame();
+    ttc::ReturnFrameSent model = front_end_.send_return_frame();
 
-    // Recover what the front-end meant to send before any error is added.
+    // Keep what the front-end meant to send before any error is added.
     ReturnFrameRecord record;
     record.first_bit = next_start_;
-    ttc::Decoded12 clean = ttc::decode_frame12(frame);
-    ttc::ReturnPayload fields = ttc::unpack_return_payload(descrambler_.byte(clean.scrambled));
+    ttc::ReturnPayload fields = ttc::unpack_return_payload(model.payload);
     record.busy = fields.busy;
     record.ack_strobe = fields.ack_strobe;
     record.symbol = fields.symbol;
 
-    uint16_t sent = frame;
+    uint16_t sent = model.frame;
     for (auto it = flips_.begin(); it != flips_.end();) {
         if (it->first == frames_) {
             sent ^= static_cast<uint16_t>(1u << it->second);
@@ -480,12 +479,14 @@ void ReturnDriver::refill()
             if (error_random_.chance(ber_)) sent ^= static_cast<uint16_t>(1u << b);
     }
     record.frame = sent;
-    record.errors = __builtin_popcount(static_cast<unsigned>(sent ^ frame));
+    record.errors = __builtin_popcount(static_cast<unsigned>(sent ^ model.frame));
     ++frames_;
 
     // serialize with the drift folded into each bit width
+    uint16_t line = 0;
     for (int b = 11; b >= 0; --b) {
         int value = stuck_ >= 0 ? stuck_ : (sent >> b) & 1;
+        line = static_cast<uint16_t>(line << 1 | value);
         bits_.push_back({next_start_, value});
         double ui = ui_source_();
         double sign = 1;
@@ -497,6 +498,15 @@ void ReturnDriver::refill()
         drift_total_ += width - ui;
         next_start_ += width;
     }
+
+    // judge the line as the card must once it is aligned
+    std::vector<ttc::ReturnLinkFrame> judged;
+    card_view_.push_frame(line, judged);
+    if (!judged.empty()) record.ignored = judged.back().ignored;
+
+    // take the busy that the card holds through an ignored frame, because a
+    // front-end reset inside a gap sets busy there that the card never sees
+    if (record.ignored) record.busy = judged.back().busy;
 
     if (on_frame) on_frame(record);
 }

@@ -194,10 +194,13 @@ private:
 struct ReturnFrameRecord {
     double first_bit = 0;
     uint16_t frame = 0;       // as sent, errors included
-    bool busy = false;
+    bool busy = false;        // as sent, or as the card holds it in an ignored frame
     bool ack_strobe = false;
     uint8_t symbol = 0;
     int errors = 0;
+    // A gap frame that the card ignores, judged by a receiver that sees the
+    // line at the right phase
+    bool ignored = false;
 };
 
 // Return link of one front-end, driven at its own phase with a slow drift
@@ -215,6 +218,8 @@ public:
     void set_bit_error_rate(double ber, uint64_t seed);
     // Hold the line at a level until release
     void set_stuck(int level) { stuck_ = level; }
+    // Gap frames not yet sent that the card will ignore
+    int frames_to_ignore() const { return card_view_.frames_to_ignore(); }
 
     int link() const { return link_; }
     uint64_t frames() const { return frames_; }
@@ -230,7 +235,7 @@ private:
     int link_;
     ttc::FrontEndModel& front_end_;
     std::function<double()> ui_source_;
-    ttc::Descrambler descrambler_;
+    ttc::ReturnLinkReceiver card_view_;
 
     struct Bit { double start; int value; };
     std::deque<Bit> bits_;

@@ -56,7 +56,7 @@ bool start_card(Testbench& bench)
     // Link registers live in the tx domain, which is held in reset until calibration ends.
     if (bench.options.has("track_interval"))
         bench.expect(bench.write_register("TRACK_INTERVAL",
-                                          static_cast<uint32_t>(bench.options.number("track_interval", 40000))),
+                                          static_cast<uint32_t>(bench.options.number("track_interval", 2000))),
                      "TRACK_INTERVAL write");
     if (bench.options.has("ack_window"))
         bench.expect(bench.write_register("ACK_WINDOW", static_cast<uint32_t>(bench.options.number("ack_window", 2))),
@@ -200,6 +200,7 @@ void errors(Testbench& bench)
 
     // single and double errors on return links
     std::array<uint64_t, kLinks> corrected{}, uncorrectable{};
+    uint64_t in_gaps = 0;
     for (int link = 0; link < kLinks; ++link) {
         ReturnDriver& driver = *bench.returns[static_cast<std::size_t>(link)];
         uint64_t base = driver.frames() + 64;
@@ -211,10 +212,16 @@ void errors(Testbench& bench)
         }
     }
     for (int link = 0; link < kLinks; ++link) {
-        bench.returns[static_cast<std::size_t>(link)]->on_frame = [&bench, link, &corrected,
-                                                                   &uncorrectable](const ReturnFrameRecord& record) {
+        bench.returns[static_cast<std::size_t>(link)]->on_frame = [&bench, link, &corrected, &uncorrectable,
+                                                                   &in_gaps](const ReturnFrameRecord& record) {
             bench.checker.return_frame(link, record);
+
+            // The card counts no ignored frame of a tracking gap
             if (record.errors == 0) return;
+            if (record.ignored) {
+                ++in_gaps;
+                return;
+            }
             ttc::Decoded12 decoded = ttc::decode_frame12(record.frame);
             if (decoded.status == ttc::FrameStatus::Corrected) ++corrected[static_cast<std::size_t>(link)];
             if (decoded.status == ttc::FrameStatus::Uncorrectable) ++uncorrectable[static_cast<std::size_t>(link)];
@@ -233,6 +240,7 @@ void errors(Testbench& bench)
     bench.run_traffic(3 * bench.orbit_time());
 
     CounterRead after = read_counters(bench, names);
+    std::printf("  %llu errored return frames fell in ignored gap frames\n", static_cast<unsigned long long>(in_gaps));
     for (int link = 0; link < kLinks; ++link) {
         bench.returns[static_cast<std::size_t>(link)]->on_frame = [&bench, link](const ReturnFrameRecord& record) {
             bench.checker.return_frame(link, record);
@@ -516,13 +524,19 @@ void return_links(Testbench& bench)
 
     // a return line held low drops its link out of SYNC, which makes the card busy
     int stuck = static_cast<int>(bench.random.below(kLinks));
+    ReturnDriver& stuck_driver = *bench.returns[static_cast<std::size_t>(stuck)];
     double stuck_at = bench.now();
     double stuck_for = 2 * bench.orbit_time();
-    std::printf("  return link %d held low at %.3f us\n", stuck, stuck_at * 1e-6);
     std::size_t stuck_window = bench.checker.open_window(stuck_at - kLatency, false, "return link stuck");
     std::size_t stuck_blind = bench.checker.open_link_busy(stuck, stuck_at);
-    bench.returns[static_cast<std::size_t>(stuck)]->set_stuck(0);
-    bench.checker.expect_busy(stuck_at + 24 * kBx + kLatency, stuck_at + stuck_for);
+    stuck_driver.set_stuck(0);
+
+    // Delay the expected busy by the ignored gap frames still due, because the
+    // card holds the busy of the TRACK's CRC frame through them and its loss rule skips them.
+    int skipped = stuck_driver.frames_to_ignore();
+    std::printf("  return link %d held low at %.3f us, %d ignored gap frames still due\n", stuck, stuck_at * 1e-6,
+                skipped);
+    bench.checker.expect_busy(stuck_at + (24 + skipped) * kBx + kLatency, stuck_at + stuck_for);
     bench.run_traffic(stuck_for);
     bench.returns[static_cast<std::size_t>(stuck)]->set_stuck(-1);
     double released_at = bench.now();

@@ -526,7 +526,7 @@ uint32_t Testbench::register_address(const std::string& name) const
         {"CORRECTED_COUNT", 0x3}, {"UNCORRECTABLE_COUNT", 0x4}, {"SUSPECT_COUNT", 0x5},
         {"SYNC_LOSS_COUNT", 0x6}, {"BUSY_COUNT", 0x7},    {"ACK_STROBE_COUNT", 0x8},
         {"MESSAGE_DROP_COUNT", 0x9}, {"RECORD_DROP_COUNT", 0xa}, {"SCAN_COUNT", 0xb},
-        {"PROBE_COUNT", 0xc},     {"QUEUE_LEVEL", 0xd},
+        {"PROBE_COUNT", 0xc},     {"QUEUE_LEVEL", 0xd},     {"REQUEST_LEVEL", 0xe},
     };
 
     auto it = card.find(name);

@@ -151,6 +151,84 @@ uint8_t CardModel::expected_front_end_payload(const RxBx& rx, bool busy)
                                   expected_front_end_symbol(rx.bunch, timing_symbols()));
 }
 
+void ReturnLinkReceiver::reset()
+{
+    delineator_.reset();
+    parser_.reset();
+    held_busy_ = true;
+    since_track_ = -1;
+    counters_ = {};
+}
+
+std::optional<ReturnLinkFrame> ReturnLinkReceiver::push_bit(int bit)
+{
+    auto report = delineator_.push_bit(bit);
+    if (!report)
+        return std::nullopt;
+
+    ReturnLinkFrame frame;
+    frame.report = *report;
+    frame.in_sync = report->state == SyncState::Sync;
+    frame.ignored = report->ignored;
+    if (since_track_ >= 0 && since_track_ < kTrackSpacing)
+        ++since_track_;
+    ReturnPayload fields = unpack_return_payload(static_cast<uint8_t>(report->payload));
+
+    // Hold busy and read idle through the ignored gap frames
+    if (frame.ignored) {
+        frame.busy = held_busy_;
+        parser_.push(0, true);
+        ++counters_.ignored;
+        return frame;
+    }
+
+    frame.busy = !report->delivered || fields.busy;
+    frame.ack_strobe = report->delivered && fields.ack_strobe;
+    frame.symbol = fields.symbol;
+    held_busy_ = frame.busy;
+
+    // Count frames in SYNC
+    if (frame.in_sync) {
+        if (report->delivered) {
+            ++counters_.frames;
+            counters_.busy += fields.busy;
+            counters_.ack_strobes += fields.ack_strobe;
+        }
+        counters_.corrected += report->delivered && report->status == FrameStatus::Corrected;
+        counters_.uncorrectable += report->status == FrameStatus::Uncorrectable;
+        counters_.suspect += report->status == FrameStatus::Suspect;
+        counters_.sync_losses += report->next_state != SyncState::Sync;
+    }
+
+    // Parse, and start ignoring after a TRACK
+    ChannelCounters before = parser_.counters();
+    frame.message = parser_.push(fields.symbol, report->delivered);
+    const ChannelCounters& after = parser_.counters();
+    counters_.message_drops += (after.crc_errors - before.crc_errors) + (after.unknown_types - before.unknown_types) +
+                               (after.dropped - before.dropped);
+    if (frame.message && frame.message->type == ReturnMessageType::Track) {
+        // Drop a TRACK too close to the last one, misframed out of a message body
+        if (since_track_ >= 0 && since_track_ < kTrackSpacing) {
+            frame.message.reset();
+            ++counters_.message_drops;
+            parser_.discard();
+            return frame;
+        }
+        frame.track = true;
+        ++counters_.tracks;
+        since_track_ = 0;
+        delineator_.ignore_frames(kTrackIgnored);
+    }
+    return frame;
+}
+
+void ReturnLinkReceiver::push_frame(uint16_t frame, std::vector<ReturnLinkFrame>& out)
+{
+    for (int bit = 11; bit >= 0; --bit)
+        if (auto judged = push_bit((frame >> bit) & 1))
+            out.push_back(*judged);
+}
+
 ReportPredictor::ReportPredictor(int ack_window, uint16_t link_enable)
     : ack_window_(ack_window), link_enable_(link_enable)
 {

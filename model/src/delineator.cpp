@@ -24,6 +24,7 @@ void SyncMachine::reset()
     good_run_ = 0;
     bad_run_ = 0;
     last_bad_ = false;
+    ignore_ = 0;
     counters_ = {};
 }
 
@@ -35,6 +36,7 @@ void SyncMachine::enter_presync(int offset)
     good_run_ = 0;
     bad_run_ = 0;
     last_bad_ = false;
+    ignore_ = 0;
 }
 
 void SyncMachine::slip()
@@ -74,6 +76,13 @@ void SyncMachine::judge(FrameReport& report, bool clean, bool uncorrectable)
         break;
 
     case SyncState::Sync:
+        if (ignore_ > 0) {
+            --ignore_;
+            ++counters_.ignored;
+            report.ignored = true;
+            last_bad_ = uncorrectable;
+            break;
+        }
         if (uncorrectable) {
             ++counters_.uncorrectable;
             last_bad_ = true;
@@ -99,6 +108,7 @@ void SyncMachine::judge(FrameReport& report, bool clean, bool uncorrectable)
     if (state_ != SyncState::Sync) {
         bad_run_ = 0;
         last_bad_ = false;
+        ignore_ = 0;
     }
     report.next_state = state_;
 }

@@ -21,7 +21,10 @@ void FrontEndModel::reset(bool link_too)
     orbit_.reset();
     open_hbf_.reset();
     pending_acks_.clear();
-    strobe_ = false;
+    strobes_due_ = 0;
+    since_track_ = 0;
+    track_frame_ = -1;
+    after_reset_ = 0;
     last_sequence_.reset();
     buffer_changed_ = false;
     buffer_countdown_ = 0;
@@ -127,7 +130,7 @@ void FrontEndModel::take_message(const FrontEndMessage& message)
     sender_.queue(reply);
 }
 
-uint16_t FrontEndModel::next_return_frame()
+ReturnFrameSent FrontEndModel::send_return_frame()
 {
     // Acknowledge delivered heartbeat frames
     for (auto& pending : pending_acks_)
@@ -139,7 +142,7 @@ uint16_t FrontEndModel::next_return_frame()
         sender_.queue(ack);
         acknowledged_.push_back(ack.orbit);
         ++counters_.acks;
-        strobe_ = true;
+        ++strobes_due_;
         pending_acks_.pop_front();
     }
 
@@ -159,9 +162,45 @@ uint16_t FrontEndModel::next_return_frame()
         buffer_changed_ = false;
     }
 
-    uint8_t payload = pack_return_payload(busy_, strobe_, sender_.next_symbol());
-    strobe_ = false;
-    return return_stream_.encode(payload);
+    // Start a TRACK where a message could start, ahead of the queue
+    bool resetting = after_reset_ < kTrackGap;
+    if (!resetting && track_frame_ < 0 && since_track_ >= kTrackPeriod && sender_.between_messages()) {
+        track_frame_ = 0;
+        since_track_ = 0;
+        ++counters_.tracks;
+    }
+
+    // Send the idle run after a reset, the TRACK, its gap with busy held, or the channel
+    ReturnFrameSent sent;
+    bool busy = busy_;
+    uint8_t symbol = 0;
+    if (resetting) {
+        sent.after_reset = ++after_reset_;
+        busy = true;
+    } else if (track_frame_ < 0) {
+        symbol = sender_.next_symbol();
+    } else if (track_frame_ < 2) {
+        static const std::vector<uint8_t> track = encode_return_message(ReturnMessage{ReturnMessageType::Track});
+        symbol = track[static_cast<std::size_t>(track_frame_)];
+        sent.track_type = track_frame_ == 0;
+        sent.track_crc = track_frame_ == 1;
+        gap_busy_ = busy_;
+    } else {
+        sent.gap = track_frame_ - 1;
+        busy = gap_busy_;
+    }
+    if (track_frame_ >= 0 && ++track_frame_ == 2 + kTrackGap)
+        track_frame_ = -1;
+    ++since_track_;
+
+    // Hold strobes out of the gap and the idle run
+    bool strobe = sent.gap == 0 && sent.after_reset == 0 && strobes_due_ > 0;
+    if (strobe)
+        --strobes_due_;
+
+    sent.payload = pack_return_payload(busy, strobe, symbol);
+    sent.frame = return_stream_.encode(sent.payload);
+    return sent;
 }
 
 }  // namespace ttc

@@ -495,6 +495,8 @@ bool ReturnMessage::operator==(const ReturnMessage& other) const
     case ReturnMessageType::ScReply:
         return sequence == other.sequence && status == other.status && reserved == other.reserved &&
                data == other.data;
+    case ReturnMessageType::Track:
+        return true;
     case ReturnMessageType::Report:
         return orbit == other.orbit && ack_mask == other.ack_mask && busy_mask == other.busy_mask &&
                worst_buffer == other.worst_buffer;
@@ -508,6 +510,7 @@ int return_body_symbols(uint8_t type)
     case 0x01: return 6;
     case 0x02: return 2;
     case 0x03: return 8;
+    case 0x04: return 0;
     case 0x10: return 12;
     default: return -1;
     }
@@ -530,6 +533,8 @@ std::vector<uint8_t> encode_return_message(const ReturnMessage& message)
         body.put(message.status, 4);
         body.put(message.reserved, 4);
         body.put(message.data, 32);
+        break;
+    case ReturnMessageType::Track:
         break;
     case ReturnMessageType::Report:
         body.put(message.orbit, 32);
@@ -567,6 +572,8 @@ ReturnMessage decode_return_message(const std::vector<uint8_t>& symbols)
         message.status = static_cast<uint8_t>(body.get(4));
         message.reserved = static_cast<uint8_t>(body.get(4));
         message.data = static_cast<uint32_t>(body.get(32));
+        break;
+    case ReturnMessageType::Track:
         break;
     case ReturnMessageType::Report:
         message.orbit = static_cast<uint32_t>(body.get(32));

@@ -16,6 +16,7 @@ set(TEST_AREAS
   card
   onu
   front_end_model
+  tracking
 )
 
 foreach(area ${TEST_AREAS})

@@ -57,8 +57,8 @@ public:
         if (symbols_.empty()) {
             if (symbol == 0)
                 return;
-            expected_ = symbol == 1 ? 6 : symbol == 2 ? 2 : symbol == 3 ? 8 : -1;
-            if (!CHECK(expected_ > 0))
+            expected_ = symbol == 1 ? 6 : symbol == 2 ? 2 : symbol == 3 ? 8 : symbol == 4 ? 0 : -1;
+            if (!CHECK(expected_ >= 0))
                 return;
         }
         symbols_.push_back(symbol);
@@ -67,6 +67,8 @@ public:
         std::vector<uint8_t> covered(symbols_.begin(), symbols_.end() - 1);
         CHECK_EQ(symbols_.back(), reference::crc6(covered));
         messages.push_back({symbols_[0], std::vector<uint8_t>(symbols_.begin() + 1, symbols_.end() - 1), index});
+        if (symbols_[0] == 4)
+            track_crc.push_back(index);
         symbols_.clear();
         idle_due_ = true;
     }
@@ -74,6 +76,7 @@ public:
     std::vector<ReturnMessage> messages;
     std::vector<int> busy;
     std::vector<int> strobe;
+    std::vector<int> track_crc;   // frames with the CRC symbol of a TRACK
 
 private:
     reference::Descrambler descrambler_;
@@ -211,18 +214,26 @@ void run()
         strobes += strobe;
     CHECK_EQ(strobes, static_cast<int>(expected.size()));
 
-    // Check busy, edges aside
+    // Check busy, set in the idle run after power-on and held through each
+    // tracking gap at the TRACK's CRC frame
+    std::vector<int> wanted(returned.busy.size());
+    for (std::size_t i = 0; i < wanted.size(); i++) {
+        int bunch = static_cast<int>(i % kOrbitLength);
+        wanted[i] = i < static_cast<std::size_t>(ttc::kTrackGap) || (i / kOrbitLength == 8 && bunch >= 100 && bunch < 200);
+    }
+    for (int crc : returned.track_crc)
+        for (int i = crc + 1; i <= crc + ttc::kTrackGap && i < static_cast<int>(wanted.size()); i++)
+            wanted[static_cast<std::size_t>(i)] = wanted[static_cast<std::size_t>(crc)];
     int busy_frames = 0;
     for (std::size_t i = 0; i < returned.busy.size(); i++) {
-        int bunch = static_cast<int>(i % kOrbitLength);
-        bool inside = i / kOrbitLength == 8 && bunch > 100 && bunch < 199;
-        bool outside = i / kOrbitLength != 8 || bunch < 99 || bunch > 201;
-        if (inside)
-            busy_frames += CHECK_EQ(returned.busy[i], 1);
-        if (outside && !CHECK_EQ(returned.busy[i], 0))
+        check::where(check::format("return frame %zu", i));
+        busy_frames += returned.busy[i];
+        if (!CHECK_EQ(returned.busy[i], wanted[i]))
             break;
     }
-    CHECK_EQ(busy_frames, 98);
+    check::where("");
+    CHECK(busy_frames > 60);
+    CHECK(returned.track_crc.size() >= static_cast<std::size_t>(kOrbits * kOrbitLength / ttc::kTrackPeriod) - 2);
 
     // Check the buffer record
     bool buffer_seen = false;

@@ -22,6 +22,8 @@ std::vector<std::pair<uint64_t, int>> fields(const ttc::ReturnMessage& message)
         return {{message.buffer_level, 8}, {message.flags, 4}};
     case ttc::ReturnMessageType::ScReply:
         return {{message.sequence, 8}, {message.status, 4}, {message.reserved, 4}, {message.data, 32}};
+    case ttc::ReturnMessageType::Track:
+        return {};
     default:
         return {{message.orbit, 32}, {message.ack_mask, 16}, {message.busy_mask, 16}, {message.worst_buffer, 8}};
     }
@@ -104,8 +106,20 @@ void vectors()
         CHECK(ttc::encode_return_message(item.message) == item.symbols);
     }
 
+    // TRACK has no body and the CRC symbol 0x0C
+    check::where("TRACK");
+    ttc::ReturnMessage track;
+    track.type = ttc::ReturnMessageType::Track;
+    const std::vector<uint8_t> track_symbols = {0x04, 0x0c};
+    CHECK(reference_symbols(track) == track_symbols);
+    CHECK(ttc::encode_return_message(track) == track_symbols);
+    ttc::ReturnChannelParser track_parser;
+    std::vector<ttc::ReturnMessage> tracks = parse(track_parser, join({{0}, track_symbols, {0}}));
+    if (CHECK_EQ(tracks.size(), 1))
+        CHECK_EQ(tracks[0].type, ttc::ReturnMessageType::Track);
+
     for (int type = 0; type < 64; type++) {
-        int expected = type == 1 ? 6 : type == 2 ? 2 : type == 3 ? 8 : type == 0x10 ? 12 : -1;
+        int expected = type == 1 ? 6 : type == 2 ? 2 : type == 3 ? 8 : type == 4 ? 0 : type == 0x10 ? 12 : -1;
         check::where(check::format("type 0x%02x", type));
         CHECK_EQ(ttc::return_body_symbols(static_cast<uint8_t>(type)), expected);
     }

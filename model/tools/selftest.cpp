@@ -182,8 +182,7 @@ void check_front_end(bool plant)
     ttc::FrontEndModel front_end(config);
     ttc::FrameStream12 link;
     ttc::FrontEndChannelSender channel;
-    ttc::Delineator12 aligner;
-    ttc::ReturnChannelParser parser;
+    ttc::ReturnLinkReceiver card_side;
     ttc::ReportPredictor reports(2, 0x0001);
     ttc::TimingSettings settings{0, 2, 4};
 
@@ -219,23 +218,22 @@ void check_front_end(bool plant)
                     ++index_errors;
             }
 
-            uint16_t back = front_end.next_return_frame();
-            for (int bit = 11; bit >= 0; --bit) {
-                auto report = aligner.push_bit((back >> bit) & 1);
-                if (!report || report->state != ttc::SyncState::Sync)
+            std::vector<ttc::ReturnLinkFrame> back;
+            card_side.push_frame(front_end.next_return_frame(), back);
+            for (const auto& judged : back) {
+                if (!judged.in_sync)
                     continue;
-                reports.link_busy(0, ttc::unpack_return_payload(static_cast<uint8_t>(report->payload)).busy);
-                auto message = parser.push(report->payload & 0x3f, report->delivered);
-                if (!message)
+                reports.link_busy(0, judged.busy);
+                if (!judged.message)
                     continue;
-                received.push_back(*message);
-                if (message->type == ttc::ReturnMessageType::Ack)
-                    reports.ack(0, message->orbit);
+                received.push_back(*judged.message);
+                if (judged.message->type == ttc::ReturnMessageType::Ack)
+                    reports.ack(0, judged.message->orbit);
             }
         }
     }
 
-    int acks = 0, replies = 0;
+    int acks = 0, replies = 0, tracks = 0;
     bool ack_orbits = true;
     for (const auto& message : received) {
         if (message.type == ttc::ReturnMessageType::Ack) {
@@ -243,10 +241,16 @@ void check_front_end(bool plant)
             ack_orbits = ack_orbits && ttc::is_hbf_start(settings, message.orbit);
         }
         replies += message.type == ttc::ReturnMessageType::ScReply;
+        tracks += message.type == ttc::ReturnMessageType::Track;
     }
     expect(index_errors == 0, "front-end sees every trigger index in SYNC");
     expect(front_end.orbit() && *front_end.orbit() == 129, "front-end orbit count follows TIMING");
     expect(acks >= 12 && ack_orbits, "acknowledges name heartbeat-frame starts");
+    // The last gap may run past the end
+    uint64_t ignored = card_side.counters().ignored;
+    expect(tracks > 100 && ignored > static_cast<uint64_t>(tracks - 1) * ttc::kTrackIgnored &&
+               ignored <= static_cast<uint64_t>(tracks) * ttc::kTrackIgnored && card_side.counters().sync_losses == 0,
+           "the card ignores the first frames of every tracking gap");
     std::printf("      replies %d executed %llu duplicates %llu register 0x%08x\n", replies,
                 static_cast<unsigned long long>(front_end.counters().sc_executed),
                 static_cast<unsigned long long>(front_end.counters().sc_duplicates), front_end.read_register(0x42));
@@ -255,8 +259,8 @@ void check_front_end(bool plant)
            "repeated SC_REQUEST is answered twice and executed once");
     bool masks = !due.empty();
     for (const auto& report : due)
-        masks = masks && (report.orbit < 104 || report.ack_mask == 1) && report.busy_mask == 0;
-    expect(masks, "predicted REPORTs carry the acknowledges received");
+        masks = masks && (report.orbit < 104 || report.ack_mask == 1) && report.busy_mask == (report.orbit == 100);
+    expect(masks, "predicted REPORTs carry the acknowledges received, and the busy of the idle run after power-on");
 }
 
 }  // namespace

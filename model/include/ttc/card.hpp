@@ -7,6 +7,7 @@
 #include <optional>
 #include <vector>
 
+#include "ttc/delineator.hpp"
 #include "ttc/messages.hpp"
 #include "ttc/timing.hpp"
 
@@ -108,6 +109,63 @@ private:
     RxBx orbit_state_;
     std::vector<SlotMessage> commands_;
     CardCounters counters_;
+};
+
+// One return frame as the card reads it
+struct ReturnLinkFrame {
+    FrameReport report;
+    bool in_sync = false;          // judged in SYNC
+    bool ignored = false;          // one of the first TRACK_IGNORED frames of a tracking gap
+    bool track = false;            // CRC frame of a TRACK that the card recognised
+    bool busy = true;              // the link's part of the card's busy
+    bool ack_strobe = false;
+    uint8_t symbol = 0;            // idle for an ignored frame
+    std::optional<ReturnMessage> message;
+};
+
+// Per-link counters, of frames judged in SYNC other than ignored ones.
+// frames counts the frames used (neither uncorrectable nor suspect), and busy
+// and ack_strobes count used frames with the bit set.
+struct ReturnLinkCounters {
+    uint64_t frames = 0;           // FRAME_COUNT
+    uint64_t corrected = 0;        // CORRECTED_COUNT
+    uint64_t uncorrectable = 0;    // UNCORRECTABLE_COUNT
+    uint64_t suspect = 0;          // SUSPECT_COUNT
+    uint64_t sync_losses = 0;      // SYNC_LOSS_COUNT
+    uint64_t busy = 0;             // BUSY_COUNT
+    uint64_t ack_strobes = 0;      // ACK_STROBE_COUNT
+    uint64_t message_drops = 0;    // MESSAGE_DROP_COUNT
+    uint64_t tracks = 0;
+    uint64_t ignored = 0;
+};
+
+// Card side of one return link after the aligner: delineation, the message
+// parser and the tracking gaps. A TRACK counts only in SYNC, from its type and
+// CRC frames both used, and only when its CRC frame comes TRACK_SPACING frames
+// or more after the CRC frame of the last one counted. A closer one is dropped
+// as a message with a bad CRC. The next TRACK_IGNORED frames after a counted TRACK
+// keep the busy of the CRC frame, read as idle symbols, count nowhere and are
+// skipped by the loss rule.
+class ReturnLinkReceiver {
+public:
+    explicit ReturnLinkReceiver(DelineatorRules rules = {}) : delineator_(rules) {}
+
+    void reset();
+    std::optional<ReturnLinkFrame> push_bit(int bit);
+    void push_frame(uint16_t frame, std::vector<ReturnLinkFrame>& out);
+    void enter_presync(int offset) { delineator_.enter_presync(offset); }
+
+    SyncState state() const { return delineator_.state(); }
+    // Gap frames still to come that the card will ignore
+    int frames_to_ignore() const { return delineator_.frames_to_ignore(); }
+    const ReturnLinkCounters& counters() const { return counters_; }
+
+private:
+    Delineator12 delineator_;
+    ReturnChannelParser parser_;
+    bool held_busy_ = true;
+    int since_track_ = -1;         // frames since the CRC frame of the last TRACK counted, capped, or -1
+    ReturnLinkCounters counters_;
 };
 
 // Upstream REPORT for the heartbeat frame starting at orbit o, due at BX 0 of

@@ -32,6 +32,7 @@ struct FrameReport {
     uint32_t scrambled = 0;   // corrected scrambled payload
     uint32_t payload = 0;     // descrambled P[7:0] or D[19:0]
     bool delivered = false;   // judged in SYNC and neither uncorrectable nor suspect
+    bool ignored = false;     // judged in SYNC as a frame to ignore, never delivered
 };
 
 struct DelineatorCounters {
@@ -41,6 +42,7 @@ struct DelineatorCounters {
     uint64_t suspect = 0;         // in SYNC
     uint64_t slips = 0;
     uint64_t sync_losses = 0;
+    uint64_t ignored = 0;         // in SYNC, counted in none of the above
 };
 
 // State machine shared by both delineators
@@ -50,6 +52,11 @@ public:
 
     void reset();
     void enter_presync(int offset);
+
+    // Ignore the next frames judged in SYNC. The loss rule skips them, and an
+    // uncorrectable one still makes the frame after it suspect.
+    void ignore_frames(int count) { ignore_ = count; }
+    int frames_to_ignore() const { return ignore_; }
 
     // Judge a frame and fill in state, next_state, offset, status and delivered
     void judge(FrameReport& report, bool clean, bool uncorrectable);
@@ -69,6 +76,7 @@ private:
     int good_run_ = 0;
     int bad_run_ = 0;
     bool last_bad_ = false;
+    int ignore_ = 0;
     DelineatorCounters counters_;
 };
 
@@ -84,6 +92,10 @@ public:
     // Start PRESYNC with no good frame counted, with frames at the given offset
     // from the next bit on. The return-link aligner does this after its eye scan.
     void enter_presync(int offset);
+
+    // The card ignores the first frames of a tracking gap
+    void ignore_frames(int count) { machine_.ignore_frames(count); }
+    int frames_to_ignore() const { return machine_.frames_to_ignore(); }
 
     SyncState state() const { return machine_.state(); }
     int offset() const { return machine_.offset(); }

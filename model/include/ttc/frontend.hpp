@@ -33,6 +33,16 @@ struct FrontEndFrame {
     std::optional<uint32_t> orbit; // own orbit count, unknown until a TIMING message
 };
 
+// One return frame as the front-end sends it
+struct ReturnFrameSent {
+    uint16_t frame = 0;            // F[11:0]
+    uint8_t payload = 0;           // R[7:0] before scrambling
+    bool track_type = false;       // carries the type symbol of a TRACK
+    bool track_crc = false;        // carries the CRC symbol of a TRACK
+    int gap = 0;                   // frame of the tracking gap, 1 to TRACK_GAP, or 0
+    int after_reset = 0;           // frame of the idle run after a reset, 1 to TRACK_GAP, or 0
+};
+
 struct FrontEndCounters {
     uint64_t frames = 0;
     uint64_t triggers = 0;
@@ -43,10 +53,15 @@ struct FrontEndCounters {
     uint64_t sc_duplicates = 0;
     uint64_t acks = 0;
     uint64_t buffer_records = 0;
+    uint64_t tracks = 0;
 };
 
 // An acknowledge is made at the TIMING message of every heartbeat-frame start
 // for the previous heartbeat frame, if the front-end saw that one start.
+// After construction and after every reset the return link sends TRACK_GAP
+// frames with the idle symbol and busy set before any message or TRACK. A
+// reset cuts short a TRACK or gap in progress, and the count to the next
+// TRACK restarts at it.
 class FrontEndModel {
 public:
     // Throws std::invalid_argument for an orbit length that the card rejects
@@ -60,8 +75,9 @@ public:
     // Downlink, one bit at a time, first bit of a frame first
     std::optional<FrontEndFrame> push_downlink_bit(int bit);
 
-    // Return frame F[11:0] for the next BX
-    uint16_t next_return_frame();
+    // Return frame for the next BX
+    ReturnFrameSent send_return_frame();
+    uint16_t next_return_frame() { return send_return_frame().frame; }
 
     void set_busy(bool busy) { busy_ = busy; }
     bool busy() const { return busy_; }
@@ -101,7 +117,11 @@ private:
     bool buffer_changed_ = false;
     int buffer_countdown_ = 0;
     std::deque<std::pair<int, uint32_t>> pending_acks_;   // countdown, orbit
-    bool strobe_ = false;
+    int strobes_due_ = 0;
+    int since_track_ = 0;          // frames since the last TRACK started, or since reset
+    int track_frame_ = -1;         // frame of the TRACK and its gap being sent, or -1
+    int after_reset_ = 0;          // frames of the idle run after a reset already sent
+    bool gap_busy_ = false;
     std::optional<uint8_t> last_sequence_;
     ReturnMessage last_reply_;
     std::map<uint16_t, uint32_t> registers_;

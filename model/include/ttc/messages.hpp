@@ -201,7 +201,13 @@ private:
 
 // Return and upstream message channel
 
-enum class ReturnMessageType : uint8_t { Ack = 0x01, Buffer = 0x02, ScReply = 0x03, Report = 0x10 };
+enum class ReturnMessageType : uint8_t { Ack = 0x01, Buffer = 0x02, ScReply = 0x03, Track = 0x04, Report = 0x10 };
+
+// Tracking gaps, in return frames
+constexpr int kTrackPeriod = 128;   // start of one TRACK to the earliest start of the next
+constexpr int kTrackGap = 40;       // gap frames after the CRC symbol of a TRACK
+constexpr int kTrackIgnored = 38;   // gap frames, from the first, that the card ignores
+constexpr int kTrackSpacing = 126;  // CRC frame of the last TRACK that the card recognised to the next one's
 
 struct ReturnMessage {
     ReturnMessageType type = ReturnMessageType::Ack;
@@ -229,6 +235,8 @@ class ReturnChannelParser {
 public:
     void reset();
     std::optional<ReturnMessage> push(uint8_t symbol, bool ok);
+    // Wait for the next idle symbol, as after a bad CRC
+    void discard() { mode_ = Mode::Discard; }
     const ChannelCounters& counters() const { return counters_; }
 
 private:
@@ -246,6 +254,8 @@ public:
     void queue(const ReturnMessage& message);
     uint8_t next_symbol();
     bool idle() const { return queue_.empty() && current_.empty(); }
+    // The idle symbol after the last message has been sent, so one may start
+    bool between_messages() const { return current_.empty(); }
     std::size_t queued() const { return queue_.size(); }
 
 private:

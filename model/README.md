@@ -23,16 +23,18 @@ Everything is in namespace `ttc` and is reached through `#include "ttc/ttc.hpp"`
 | `crc.hpp` | `crc4` over 20 scrambled bits, `crc8` over bytes, `crc6` over 6-bit symbols |
 | `hamming.hpp` | `hamming_check`, `encode_frame12`, `decode_frame12`, `FrameStream12`, payload packing of the 12-bit streams |
 | `downlink.hpp` | code bits, `encode_downlink`, `downlink_crc_result`, `split_lanes`, `merge_lanes`, `DownlinkStream` |
-| `delineator.hpp` | `Delineator12` (one bit at a time) and `DownlinkDelineator` (one bit pair at a time), with one `FrameReport` per judged frame |
-| `messages.hpp` | slot channel, front-end 2-bit channel and 6-bit return channel: encoders, senders and parsers |
+| `delineator.hpp` | `Delineator12` (one bit at a time) and `DownlinkDelineator` (one bit pair at a time), with one `FrameReport` per judged frame, and the ignored frames of a tracking gap |
+| `messages.hpp` | slot channel, front-end 2-bit channel and 6-bit return channel: encoders, senders and parsers, and the tracking-gap constants |
 | `timing.hpp` | `is_hbf_start`, `is_stf_start`, `TimingTracker` |
 | `onu.hpp` | `OnuStreamGenerator`: orbits, slot messages, trigger codes and line errors |
-| `frontend.hpp` | `FrontEndModel`: one front-end with its downlink receiver and return-link transmitter |
-| `card.hpp` | `CardModel` (rx decode, trigger path and TIMING message), `ReportPredictor` (upstream REPORT) |
+| `frontend.hpp` | `FrontEndModel`: one front-end with its downlink receiver and return-link transmitter, TRACK and tracking gaps included |
+| `card.hpp` | `CardModel` (rx decode, trigger path and TIMING message), `ReturnLinkReceiver` (one return link after the aligner), `ReportPredictor` (upstream REPORT) |
 | `analysis.hpp` | run length, disparity, false lock, stuck lines, error rates, Monte Carlo, error spread |
 | `random.hpp` | `Random`, a seeded generator that gives the same stream on every platform |
 
 A delineator counts a frame offset from the first bit it is given after reset. A bad frame in HUNT or PRESYNC makes it drop one bit, so the next frame starts one bit later. Only frames judged in SYNC are delivered. The frame that completes PRESYNC is therefore not delivered, and the 17th good frame is the first.
+
+A front-end starts a TRACK once 128 frames have passed since the start of its last one (or its reset) and no message is in progress, ahead of any queued message. After construction and after every reset it first sends 40 idle frames with busy set, and a reset cuts short a TRACK or gap in progress. `send_return_frame` tells the caller which frames carry the TRACK and which frame of the gap or of that idle run each is. `ReturnLinkReceiver` reads a return line as the card must, so it ignores the first 38 gap frames after a TRACK that it recognised in SYNC. It recognises a TRACK only when its CRC frame comes at least 126 frames after the CRC frame of the last one that it recognised, with no limit for the first after its reset. A closer TRACK is dropped and counted as a message with a bad CRC, and the parser then waits for an idle symbol. Its counters follow one reading of the per-link registers: a frame counts as used when it is neither uncorrectable nor suspect, and the busy and strobe counts are of used frames.
 
 The card's trigger path and its message channel are predicted separately. `CardModel::receive` turns one decoded downlink frame into the fields that cross to the tx domain, and `predict_trigger` gives the trigger index and BC0 of the front-end frame for a given busy. `CardModel::timing_symbols` gives the 40 symbols of the orbit's TIMING message.
 
