@@ -485,9 +485,10 @@ PARK_HIGH     103    highest parked tap before the aligner changes side
 A sweep sees a soft zone (one widened by jitter) a few taps late, so the parked
 tap lies nearer to it than ``EDGE_MARGIN``. The aligner is specified for zones
 of up to 12 taps, which is the sampler window and about 240 ps of
-peak-to-peak jitter. It also works with wider zones, up to about 35 taps, but
-then never crosses a zone and scans again where a crossing would be due. On a
-clean line the aligner follows
+peak-to-peak jitter. With wider zones it never crosses a zone and scans again
+where a crossing would be due, and under drift a sweep can see the zone so late
+that the parked tap comes within a few taps of it, where frames are corrected.
+On a clean line the aligner follows
 the eye by up to 8 taps per gap in either direction, about 60 ps/us at a gap
 every 128 frames. A missed gap (a TRACK lost to a line error) halves that for
 one period.

@@ -52,6 +52,8 @@ module return_decode (
   logic         ignored;
   logic         track_end;
   logic [7:0]   since_track;
+  logic [2:0]   frame_spacing;
+  logic [1:0]   frames_passed;
 
   // Correct the payload and descramble it
   assign bad       = hamming_uncorrectable(syndrome);
@@ -61,15 +63,28 @@ module return_decode (
   assign gap_frame = ignore_count != 6'd0;
   assign gap_last  = ignore_count == 6'd1;
 
+  // A crossing moves the offset by one bit inside the gap. Moved down across
+  // a word it can pass a frame's slot, and the next frame then comes five
+  // cycles after the last; moved up it can take the same frame again one
+  // cycle later. Count frames of the line, not strobes, so the gap ends on
+  // the same frame.
+  assign frames_passed = frame_spacing == 3'd5 ? 2'd2 : frame_spacing == 3'd1 ? 2'd0 : 2'd1;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      ignore_count <= '0;
-      gap_start    <= 1'b0;
-      since_track  <= '1;
+      ignore_count  <= '0;
+      gap_start     <= 1'b0;
+      since_track   <= '1;
+      frame_spacing <= '0;
     end else begin
       gap_start <= track_end;
-      if (track_end)                     ignore_count <= 6'(TRACK_IGNORED);
-      else if (frame_valid && gap_frame) ignore_count <= ignore_count - 6'd1;
+      if (frame_valid)              frame_spacing <= 3'd1;
+      else if (frame_spacing != '1) frame_spacing <= frame_spacing + 3'd1;
+
+      if (track_end)
+        ignore_count <= 6'(TRACK_IGNORED);
+      else if (frame_valid && gap_frame)
+        ignore_count <= ignore_count > 6'(frames_passed) ? ignore_count - 6'(frames_passed) : 6'd0;
       if (track_end)                          since_track <= '0;
       else if (frame_valid && since_track != '1) since_track <= since_track + 8'd1;
     end
