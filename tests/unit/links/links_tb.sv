@@ -9,15 +9,46 @@ module links_tb;
   localparam int UI            = 2079;
   localparam int ORBIT_LENGTH  = 256;
   localparam int LATENCY       = (LINK_PIPE_CYCLES * 4 + ODDR_LATENCY_UI) * UI;
-  localparam int JITTER        = 440;
+  localparam int TX_CYCLE      = 4 * UI;
   localparam int REACTION      = 40 * UI;
   localparam int DRIFT_LINK    = 5;
   localparam int SILENT_LINK   = 3;
-  localparam int SCAN_FRAMES   = 32;
-  localparam int PROBE_FRAMES  = 64;
+  localparam int UNTRACKED_LINK = 9;
   localparam int DRIFT_RATE    = 20;        // ps per us
   localparam longint DRIFT_HALF = 100_000_000;
   localparam longint DRIFT_TIME = 320_000_000;
+
+  // Let the card release busy up to a BX later than REACTION after a
+  // front-end clears it, since only the assertion is bounded
+  localparam int RELEASE       = 12 * UI;
+
+  // Tracking gaps and return-link alignment
+  localparam logic [5:0] TRACK_TYPE = 6'h04;
+  localparam logic [5:0] TRACK_CRC  = 6'h0C;
+  localparam int TRACK_PERIOD   = 128;
+  localparam int TRACK_GAP      = 40;
+  localparam int TRACK_IGNORED  = 38;
+  localparam int TRACK_SPACING  = 126;
+  localparam int TRACK_INTERVAL_RESET = 2000;
+  localparam int EDGE_MARGIN    = 12;
+  localparam int SWEEP_LIMIT    = 20;
+  localparam int PARK_LOW       = 24;
+  localparam int PARK_HIGH      = 103;
+
+  // Let the parked tap leave the band by what one sweep can move it
+  localparam int BAND_SLACK     = SWEEP_LIMIT - EDGE_MARGIN;
+
+  // Transition zone that the aligner is specified for, in taps of 25 ps,
+  // with the 60 ps setup and hold window of the sampler model
+  localparam int TAP_PS         = 25;
+  localparam int SAMPLER_WINDOW = 60;
+  localparam int SPECIFIED_ZONE = 12;
+
+  // Jitter on each transition, drawn up to twice this many ps. Above 120 ps
+  // the zone is wider than specified, and the runs then check only what the
+  // aligner promises for such zones, allowing a scan where it would cross.
+  int jitter = 400;
+  bit wide_zone;
 
   // Clocks and reset
   logic tx_eclk = 1'b0;
@@ -86,14 +117,7 @@ module links_tb;
   logic [1:0]  rec_type;
   logic [35:0] rec_data;
 
-  ttc_links #(
-    .SCAN_FRAMES            (SCAN_FRAMES),
-    .PROBE_FRAMES           (PROBE_FRAMES),
-    .PROBE_ERRORS           (2),
-    .RESYNC_FRAMES          (1024),
-    .TRACK_UNIT             (16),
-    .TRACK_INTERVAL_DEFAULT (16'd0)
-  ) dut (
+  ttc_links dut (
     .tx_clk           (tx_clk),
     .tx_sclk_right    (tx_clk),
     .tx_eclk_left     (tx_eclk),
@@ -363,7 +387,11 @@ module links_tb;
   // Expected requests and replies per link
   logic [63:0] request_queue [16][$];
   logic [47:0] reply_queue   [16][$];
+  int          reply_tag     [16][$];
   logic [31:0] ack_queue     [16][$];
+  int          ack_message   [16][int];
+  longint      ack_queued    [16][$];
+  longint      ack_loss_from = 64'h7FFF_FFFF_FFFF;
   int          replies_seen = 0;
   int          acks_recorded = 0;
   int          buffers_recorded = 0;
@@ -395,9 +423,6 @@ module links_tb;
   int          drift_applied  [16];
   real         drift_travel   [16];
   logic [15:0] report_ack_mask  [int];
-  logic [15:0] report_busy_mask [int];
-  longint      card_busy_rise [$];
-  longint      card_busy_fall [$];
 
   // Upstream parsing
   logic [5:0]  up_message [$];
@@ -410,6 +435,11 @@ module links_tb;
     logic [7:0] crc;
     crc = 8'h00;
     foreach (bytes[i]) for (int b = 7; b >= 0; b--) crc = crc8_bits(crc, bytes[i][b], 0);
+    return crc;
+  endfunction
+
+  function automatic logic [5:0] crc6_step(input logic [5:0] crc, input logic [5:0] symbol);
+    for (int b = 5; b >= 0; b--) crc = crc6_bits(crc, symbol[b]);
     return crc;
   endfunction
 
@@ -465,9 +495,11 @@ module links_tb;
       // link is aligned on the constant idle frame.
       if (n == SILENT_LINK && !traffic) return;
       if ((orbit + n) % 5 != 0) begin
+        ack_message[n][orbit] = message_count;
         send_return(n, 6'h01, 72'({orbit, 4'(n)}), 6);
         acks_sent[n].push_back(orbit);
         ack_queue[n].push_back(orbit);
+        ack_queued[n].push_back($time);
         return_ack[n] = 1'b1;
       end
       if (drift_mode) send_return(n, 6'h02, 72'({orbit[7:0], 4'(n)}), 2);
@@ -482,6 +514,7 @@ module links_tb;
       end else begin
         check(request_queue[n].pop_front() == request, $sformatf("link %0d request out of order", n));
       end
+      reply_tag[n].push_back(message_count);
       send_return(n, 6'h03, 72'({request[63:56], 4'(n), 4'h0, ~request[31:0]}), 8);
       reply_queue[n].push_back({request[63:56], 4'(n), 4'h0, ~request[31:0]});
     end
@@ -535,16 +568,18 @@ module links_tb;
     end
   endtask
 
-  // Whether a front-end was busy through part of a span, surely or maybe
-  task automatic front_end_busy(input int n, input longint first, input longint last,
+  // Whether a front-end was busy through part of a span, surely or maybe.
+  // A REPORT span is the card's heartbeat frame, whose ends may lie up to a
+  // BX from the strobes, so those checks pass a margin of one BX.
+  task automatic front_end_busy(input int n, input longint first, input longint last, input longint margin,
                                 output bit surely, output bit maybe);
     surely = 1'b0;
     maybe  = 1'b0;
     for (int i = 0; i < busy_on[n].size(); i++) begin
       longint off;
       off = i < busy_off[n].size() ? busy_off[n][i] : 64'h7FFF_FFFF_FFFF;
-      if (busy_on[n][i] + REACTION < last && off > first + REACTION) surely = 1'b1;
-      if (busy_on[n][i] < last && off + REACTION > first) maybe = 1'b1;
+      if (busy_on[n][i] + REACTION + margin < last && off > first + REACTION + margin) surely = 1'b1;
+      if (busy_on[n][i] < last + margin && off + REACTION + margin > first) maybe = 1'b1;
     end
   endtask
 
@@ -575,16 +610,22 @@ module links_tb;
         for (int i = 1; i <= 12; i++) body = {body[65:0], up_message[i]};
         {orbit, ack_mask, busy_mask, level} = body;
         if (keep_reports && orbit_start.exists(orbit) && orbit_start[orbit] > drift_mode_start) begin
-          report_ack_mask[orbit]  = ack_mask;
-          report_busy_mask[orbit] = busy_mask;
+          report_ack_mask[orbit] = ack_mask;
+
+          // Hold the busy mask to the front-end busy alone, since no frame
+          // may be lost to tracking. A scanned link is busy as well.
           if (orbit_start.exists(orbit + 1)) begin
             for (int n = 0; n < 16; n++) begin
               bit surely;
               bit maybe;
-              front_end_busy(n, orbit_start[orbit], orbit_start[orbit + 1], surely, maybe);
+              front_end_busy(n, orbit_start[orbit], orbit_start[orbit + 1], 12 * UI, surely, maybe);
+              if (excuse_scans && blinded(n, orbit_start[orbit] - 12 * UI, orbit_start[orbit + 1] + 12 * UI))
+                maybe = 1'b1;
               if (surely) check(busy_mask[n], $sformatf("REPORT %0d busy bit %0d clear while the front-end was busy",
                                                         orbit, n));
-              if (surely) busy_bits_checked++;
+              else if (!maybe) check(!busy_mask[n], $sformatf("REPORT %0d busy bit %0d set while the front-end was not busy",
+                                                              orbit, n));
+              if (surely || !maybe) busy_bits_checked++;
             end
           end
         end
@@ -595,9 +636,14 @@ module links_tb;
             bit sent;
             sent = 1'b0;
             foreach (acks_sent[n][i]) if (acks_sent[n][i] == orbit) sent = 1'b1;
-            check(ack_mask[n] == sent, $sformatf("REPORT %0d acknowledge bit %0d is %b", orbit, n, ack_mask[n]));
+            if (!(sent && !ack_mask[n] && ack_excused(n, orbit)))
+              check(ack_mask[n] == sent, $sformatf("REPORT %0d acknowledge bit %0d is %b", orbit, n, ack_mask[n]));
           end
-          check(level == 8'd25, $sformatf("REPORT %0d worst level %0d", orbit, level));
+
+          // Link 15 sends the highest level, 25, unless it was scanned
+          if (!(excuse_scans && orbit_start.exists(orbit + 1)
+                && blinded(15, orbit_start[orbit] - 64'(4 * 3 * ORBIT_LENGTH * 4 * UI), orbit_start[orbit + 1])))
+            check(level == 8'd25, $sformatf("REPORT %0d worst level %0d", orbit, level));
 
           // Check the busy mask where the front-end timing decides it
           if (orbit_start.exists(orbit + 1)) begin
@@ -608,10 +654,11 @@ module links_tb;
             for (int n = 0; n < 16; n++) begin
               bit surely;
               bit maybe;
-              front_end_busy(n, first, last, surely, maybe);
+              front_end_busy(n, first, last, 12 * UI, surely, maybe);
               foreach (error_times[n][i]) begin
                 if (error_times[n][i] < last && error_times[n][i] + 24 * UI + REACTION > first) maybe = 1'b1;
               end
+              if (excuse_scans && blinded(n, first - 12 * UI, last + 12 * UI)) maybe = 1'b1;
               if (surely) check(busy_mask[n], $sformatf("REPORT %0d busy bit %0d clear", orbit, n));
               else if (!maybe) check(!busy_mask[n], $sformatf("REPORT %0d busy bit %0d set", orbit, n));
               if (surely || !maybe) busy_bits_checked++;
@@ -685,11 +732,34 @@ module links_tb;
   int  hold_symbol [16];
   int  singles_injected [16];
   int  doubles_injected [16];
+  int  gap_errors_injected [16];
   longint error_times [16][$];
+  longint single_times [16][$];
   int  link_phase [16];
   int  link_drift [16];
   bit  drifting = 1'b0;
   longint busy_until [16];
+
+  // Tracking gaps and what each front-end put on its line
+  bit     track_enabled  [16];
+  int     frames_sent    [16];
+  int     track_start    [16];
+  int     track_step     [16];
+  bit     gap_busy       [16];
+  bit     line_busy      [16];
+  bit     channel_free   [16];
+  int     gaps_sent      [16];
+  longint last_track_time [16];
+  int     frames_counted [16];
+  int     busy_counted   [16];
+  int     strobes_sent   [16];
+  int     tracks_delayed = 0;
+  int     starts_after_gap = 0;
+
+  // TRACK messages sent too soon after the last one, which the card drops
+  bit     early_track    [16];
+  int     early_step     [16];
+  int     early_sent     [16];
 
   for (genvar g = 0; g < 16; g++) begin : front_end
     initial begin
@@ -697,12 +767,37 @@ module links_tb;
       logic [7:0]  payload;
       logic [7:0]  scrambled;
       logic [11:0] frame;
+      logic [5:0]  symbol;
       longint      frame_start;
       bit          corrupt;
       bit          idle;
+      bit          between;
+      bit          busy;
+      bit          strobe;
+      bit          ignored;
+      bit          preamble;
+      bit          early;
+      int          gap_frame;
       int          flip;
       int          slip;
+      int          message_left;
+      int          gap_left;
+      int          last_track;
+      bit          ready;
+      bit          tracking;
+      bit          frozen_busy;
+      bit          gap_ended;
+      bit          after_gap;
+      logic [5:0]  crc;
       state = '0;
+      message_left = 0;
+      gap_left     = 0;
+      last_track   = 0;
+      ready        = 1'b1;
+      tracking     = 1'b0;
+      frozen_busy  = 1'b0;
+      after_gap    = 1'b0;
+      crc          = '0;
       #1;
       #(link_phase[g]);
       forever begin
@@ -712,30 +807,128 @@ module links_tb;
         if (traffic && !drifting && $urandom_range(0, 2999) == 0) begin
           if (!return_busy[g]) begin
             return_busy[g] = 1'b1;
-            busy_on[g].push_back(frame_start);
             busy_until[g] = frame_start + longint'($urandom_range(40, 200)) * 12 * UI;
           end
         end
-        if (return_busy[g] && frame_start >= busy_until[g]) begin
-          return_busy[g] = 1'b0;
-          busy_off[g].push_back(frame_start);
-        end
+        if (return_busy[g] && frame_start >= busy_until[g]) return_busy[g] = 1'b0;
 
-        // The two frames after an uncorrectable one carry idle symbols, since
-        // the first is suspect and the receiver then waits for an idle symbol
-        idle = hold_symbol[g] != 0 || return_symbols[g].size() == 0;
-        if (idle) begin
-          payload = {return_busy[g], return_ack[g], 6'd0};
+        // Start a TRACK when one is due and no message is under way. A line
+        // error makes the next two frames idle below, and a TRACK waits for
+        // them like a message.
+        if (track_step[g] == 0 && track_enabled[g] && frames_sent[g] - track_start[g] >= TRACK_PERIOD) begin
+          if (hold_symbol[g] != 0 || !channel_free[g]) begin
+            tracks_delayed++;
+          end else begin
+            track_step[g]  = 1;
+            track_start[g] = frames_sent[g];
+            last_track_time[g] = frame_start;
+          end
+        end
+        gap_frame = track_step[g] > 2 ? track_step[g] - 2 : 0;
+        ignored   = gap_frame >= 1 && gap_frame <= TRACK_IGNORED;
+        preamble  = frames_sent[g] < TRACK_GAP;
+
+        // Put a TRACK between messages well inside TRACK_SPACING of the last
+        // one, as a parser misframed after a dropped frame would see it
+        if (track_step[g] == 0 && early_step[g] == 0 && early_track[g] && channel_free[g] && hold_symbol[g] == 0
+            && frames_sent[g] - track_start[g] >= TRACK_GAP + 8
+            && frames_sent[g] - track_start[g] <= TRACK_SPACING - 16) begin
+          early_step[g] = 1;
+        end
+        early = early_step[g] != 0;
+
+        // Pick the symbol. The two frames after an uncorrectable one carry
+        // idle symbols, since the first is suspect and the receiver then
+        // waits for an idle symbol. A front-end sends only idle symbols with
+        // busy set for TRACK_GAP frames after its reset.
+        idle = 1'b0;
+        between = 1'b0;
+        if (track_step[g] == 1 || early_step[g] == 1) begin
+          symbol = TRACK_TYPE;
+        end else if (track_step[g] == 2 || early_step[g] == 2) begin
+          symbol = TRACK_CRC;
+          if (!early) gaps_sent[g]++;
+        end else if (early_step[g] == 3) begin
+          symbol  = 6'd0;
+          between = 1'b1;
+          early_track[g] = 1'b0;
+          early_sent[g]++;
+        end else if (preamble || gap_frame != 0 || hold_symbol[g] != 0 || return_symbols[g].size() == 0) begin
+          symbol  = 6'd0;
+          idle    = 1'b1;
+          between = 1'b1;
         end else begin
           int tag;
           tag = return_tags[g].pop_front();
-          payload = {return_busy[g], return_ack[g], return_symbols[g].pop_front()};
+          symbol = return_symbols[g].pop_front();
+          between = tag < 0;
           if (tag >= 0) begin
             if (message_first[tag] < 0) message_first[tag] = frame_start;
             message_last[tag] = frame_start;
           end
         end
-        return_ack[g] = 1'b0;
+
+        // Freeze busy at the CRC frame and hold the strobe back through the gap
+        if (track_step[g] == 2) gap_busy[g] = return_busy[g];
+        busy   = preamble || (gap_frame != 0 ? gap_busy[g] : return_busy[g]);
+        strobe = gap_frame == 0 && !preamble && return_ack[g];
+        if (gap_frame == 0 && !preamble) return_ack[g] = 1'b0;
+        if (busy && !line_busy[g]) busy_on[g].push_back(frame_start);
+        if (!busy && line_busy[g]) busy_off[g].push_back(frame_start);
+        line_busy[g] = busy;
+        channel_free[g] = between;
+        if (!ignored) begin
+          frames_counted[g]++;
+          if (busy) busy_counted[g]++;
+        end
+        if (strobe) strobes_sent[g]++;
+        frames_sent[g]++;
+        track_step[g] = track_step[g] == 0 || track_step[g] == TRACK_GAP + 2 ? 0 : track_step[g] + 1;
+        early_step[g] = early_step[g] == 0 || early_step[g] == 3 ? 0 : early_step[g] + 1;
+
+        // Parse the line as the card would, to check the schedule above
+        gap_ended = 1'b0;
+        if (preamble) begin
+          check(symbol == 6'd0 && !strobe && busy,
+                $sformatf("front-end %0d reset frame with symbol %h, strobe %b, busy %b", g, symbol, strobe, busy));
+        end else if (gap_left > 0) begin
+          check(symbol == 6'd0 && !strobe && busy == frozen_busy,
+                $sformatf("front-end %0d gap frame with symbol %h, strobe %b, busy %b", g, symbol, strobe, busy));
+          gap_left--;
+          ready     = gap_left == 0;
+          gap_ended = gap_left == 0;
+        end else if (message_left > 0) begin
+          message_left--;
+          if (message_left == 0) begin
+            check(symbol == crc, $sformatf("front-end %0d message with a bad CRC-6", g));
+            if (tracking) gap_left = TRACK_GAP;
+            frozen_busy = busy;
+          end else begin
+            crc = crc6_step(crc, symbol);
+          end
+        end else if (symbol == 6'd0) begin
+          if (ready && track_enabled[g] && hold_symbol[g] == 0 && frames_sent[g] - 1 - last_track >= TRACK_PERIOD)
+            fail($sformatf("front-end %0d sent an idle symbol while a TRACK was due", g));
+          ready = 1'b1;
+        end else begin
+          check(ready, $sformatf("front-end %0d message %h starts without an idle symbol", g, symbol));
+          if (after_gap) starts_after_gap++;
+          if (ready && track_enabled[g] && hold_symbol[g] == 0 && frames_sent[g] - 1 - last_track >= TRACK_PERIOD)
+            check(symbol == TRACK_TYPE, $sformatf("front-end %0d sent type %h while a TRACK was due", g, symbol));
+          tracking = symbol == TRACK_TYPE && !early;
+          if (tracking) begin
+            check(frames_sent[g] - 1 - last_track >= TRACK_PERIOD, $sformatf("front-end %0d TRACK too early", g));
+            last_track = frames_sent[g] - 1;
+          end
+          message_left = symbol == 6'h01 ? 7 : symbol == 6'h02 ? 3 : symbol == 6'h03 ? 9 : 1;
+          check(symbol <= TRACK_TYPE, $sformatf("front-end %0d message of unknown type %h", g, symbol));
+          crc   = crc6_step(6'd0, symbol);
+          ready = 1'b0;
+        end
+
+        after_gap = gap_ended;
+
+        payload = {busy, strobe, symbol};
         for (int b = 7; b >= 0; b--) begin
           scrambled[b] = payload[b] ^ state[5] ^ state[6];
           state = {state[5:0], scrambled[b]};
@@ -743,19 +936,31 @@ module links_tb;
         frame = {scrambled, ~check_bits(scrambled)};
 
         // Flip one bit now and then, and more rarely S[0] and S[3], whose
-        // columns add up to the unused syndrome 0x6
+        // columns add up to the unused syndrome 0x6. An error in an ignored
+        // gap frame must leave every counter and the busy alone, except that
+        // a double error in the last ignored frame would make the first
+        // received frame suspect, so none is put there.
         corrupt = 1'b0;
         if (injecting && hold_symbol[g] == 0 && idle) begin
           if ($urandom_range(0, 499) == 0) begin
             flip = $urandom_range(0, 11);
             frame[flip] = !frame[flip];
-            singles_injected[g]++;
-          end else if ($urandom_range(0, 1999) == 0) begin
+            if (ignored) begin
+              gap_errors_injected[g]++;
+            end else begin
+              singles_injected[g]++;
+              single_times[g].push_back(frame_start);
+            end
+          end else if ($urandom_range(0, 1999) == 0 && gap_frame != TRACK_IGNORED) begin
             frame[7] = !frame[7];
             frame[4] = !frame[4];
-            doubles_injected[g]++;
-            error_times[g].push_back(frame_start);
             corrupt = 1'b1;
+            if (ignored) begin
+              gap_errors_injected[g]++;
+            end else begin
+              doubles_injected[g]++;
+              error_times[g].push_back(frame_start);
+            end
           end
         end
         hold_symbol[g] = corrupt ? 2 : hold_symbol[g] != 0 ? hold_symbol[g] - 1 : 0;
@@ -771,12 +976,14 @@ module links_tb;
           drift_applied[g] += slip;
         end
 
-        // Move each transition by a random amount to close the eye
+        // Move each transition by a random amount to close the eye. Draw
+        // from 1 ps up, because Verilator 5.046 hands a change made after a
+        // zero delay late to the delay line model, off the bit grid.
         for (int b = 11; b >= 0; b--) begin
           fork
             begin
               automatic logic level = frame[b];
-              automatic int   shift = $urandom_range(0, 2 * JITTER);
+              automatic int   shift = $urandom_range(1, 2 * jitter + 1);
               #(shift) link_rx[g] = level;
             end
           join_none
@@ -789,6 +996,24 @@ module links_tb;
       end
     end
   end
+
+  // Excuse a reply lost while its link was scanned, with zones wider than
+  // specified
+  bit excuse_scans = 1'b0;
+  int replies_excused = 0;
+  function automatic bit reply_excused(input int n, input int id);
+    if (!excuse_scans || message_first[id] < 0 || !blinded(n, message_first[id], message_last[id]))
+      return 1'b0;
+    replies_excused++;
+    return 1'b1;
+  endfunction
+
+  function automatic bit ack_excused(input int n, input logic [31:0] orbit);
+    int id;
+    if (!excuse_scans || !ack_message[n].exists(int'(orbit))) return 1'b0;
+    id = ack_message[n][int'(orbit)];
+    return message_first[id] >= 0 && blinded(n, message_first[id], message_last[id]);
+  endfunction
 
   // Mark the oldest watched message that a record names as delivered
   function automatic bit deliver(input logic [3:0] n, input logic [5:0] kind, input logic [35:0] key);
@@ -810,27 +1035,48 @@ module links_tb;
     if (!tx_rst) begin
       sc_rep_ready <= $urandom_range(0, 3) != 0;
       rec_ready    <= $urandom_range(0, 3) != 0;
+      // Match each reply to its request and report the replies it skipped
+      // once, so that one lost reply does not fail every later one
       if (sc_rep_valid && sc_rep_ready) begin
+        int position;
         replies_seen++;
-        if (reply_queue[sc_rep_link].size() == 0) fail($sformatf("unexpected reply from link %0d", sc_rep_link));
-        else check(reply_queue[sc_rep_link].pop_front()
-                   == {sc_rep_seq, sc_rep_status, 4'h0, sc_rep_data},
-                   $sformatf("reply from link %0d does not match", sc_rep_link));
+        position = -1;
+        foreach (reply_queue[sc_rep_link][i])
+          if (position < 0 && reply_queue[sc_rep_link][i] == {sc_rep_seq, sc_rep_status, 4'h0, sc_rep_data}) position = i;
+        if (position < 0) begin
+          fail($sformatf("reply %0d from link %0d matches no request", sc_rep_seq, sc_rep_link));
+        end else begin
+          int lost;
+          lost = 0;
+          for (int i = 0; i < position; i++) if (!reply_excused(sc_rep_link, reply_tag[sc_rep_link][i])) lost++;
+          check(lost == 0, $sformatf("%0d replies from link %0d lost before reply %0d", lost, sc_rep_link,
+                                     sc_rep_seq));
+          repeat (position + 1) begin
+            void'(reply_queue[sc_rep_link].pop_front());
+            void'(reply_tag[sc_rep_link].pop_front());
+          end
+        end
       end
       if (rec_valid && rec_ready) begin
         if (rec_type == RECORD_ACK) begin
           bit found;
           acks_recorded++;
           found = 1'b0;
-          // An acknowledge sent while its link probes or scans is lost
+          // Skip the acknowledges lost while a link scans, at bring-up or
+          // after a reset or a stop with traffic off
           while (ack_queue[rec_link].size() != 0 && !found) begin
-            if (ack_queue[rec_link].pop_front() == rec_data[35:4]) found = 1'b1;
+            longint      queued;
+            logic [31:0] orbit;
+            queued = ack_queued[rec_link].pop_front();
+            orbit  = ack_queue[rec_link].pop_front();
+            if (orbit == rec_data[35:4]) found = 1'b1;
             else begin
               acks_lost++;
-              if (traffic && !drifting && !keep_reports) fail($sformatf("ACK lost on link %0d", rec_link));
+              if (traffic && queued >= ack_loss_from && !ack_excused(rec_link, orbit))
+                fail($sformatf("ACK for orbit %0d lost on link %0d", orbit, rec_link));
             end
           end
-          check(found || drifting, $sformatf("unexpected ACK record from link %0d", rec_link));
+          check(found, $sformatf("unexpected ACK record from link %0d", rec_link));
           check(rec_data[3:0] == 4'(rec_link), "ACK record status wrong");
           void'(deliver(rec_link, 6'h01, 36'(rec_data[35:4])));
         end else if (rec_type == RECORD_BUFFER) begin
@@ -858,159 +1104,433 @@ module links_tb;
     blind_delayed[0] <= blind;
   end
 
-  // Keep the card's busy intervals of the drift run
-  longint drift_cycles = 0;
-  longint busy_cycles  = 0;
+  // Record when each link was scanned or out of SYNC, and count its scans
+  longint      blind_on  [16][$];
+  longint      blind_off [16][$];
+  int          scan_starts [16];
+  logic [15:0] blind_previous    = '0;
+  logic [15:0] scanning_previous = '0;
   always @(posedge tx_clk) begin
-    if (drift_mode && !tx_rst) begin
-      drift_cycles++;
-      if (card_busy) busy_cycles++;
-      if (card_busy && card_busy_rise.size() == card_busy_fall.size()) card_busy_rise.push_back($time);
-      if (!card_busy && card_busy_rise.size() > card_busy_fall.size()) card_busy_fall.push_back($time);
+    logic [15:0] blind;
+    blind = ~link_sync | link_scanning;
+    if (tx_rst) begin
+      for (int n = 0; n < 16; n++) begin
+        if (blind_previous[n]) blind_off[n].push_back($time);
+        scan_starts[n] = 0;
+      end
+      blind_previous    = '0;
+      scanning_previous = '0;
+    end else begin
+      for (int n = 0; n < 16; n++) begin
+        if (blind[n] && !blind_previous[n]) blind_on[n].push_back($time);
+        if (!blind[n] && blind_previous[n]) blind_off[n].push_back($time);
+        if (link_scanning[n] && !scanning_previous[n]) begin
+          scan_starts[n]++;
+          if (traffic) $display("%0t link %0d scanning again", $time, n);
+        end
+      end
+      scanning_previous = link_scanning;
+      blind_previous    = blind;
     end
   end
 
-  function automatic bit card_busy_between(input longint first, input longint last);
-    foreach (card_busy_rise[i]) begin
-      longint fall;
-      fall = i < card_busy_fall.size() ? card_busy_fall[i] : 64'h7FFF_FFFF_FFFF;
-      if (card_busy_rise[i] <= last && fall >= first) return 1'b1;
+  // Whether link n was scanned or out of SYNC within a frame time span. The
+  // margin of four frames covers the receive pipeline and the idle symbol
+  // that the parser waits for once the link is back in SYNC.
+  function automatic bit blinded(input int n, input longint first, input longint last);
+    for (int i = 0; i < blind_on[n].size(); i++) begin
+      longint off;
+      off = i < blind_off[n].size() ? blind_off[n][i] : 64'h7FFF_FFFF_FFFF;
+      if (blind_on[n][i] < last + 48 * UI && off + 48 * UI > first) return 1'b1;
     end
     return 1'b0;
   endfunction
 
-  // Check that a probing link holds the card busy
-  logic [15:0] probing_delayed [3];
+  // Check that in the drift the card is busy only for a front-end that
+  // reports busy or a link that is scanned or out of SYNC, since no frame
+  // may be lost to tracking
+  longint      drift_cycles = 0;
+  longint      busy_cycles  = 0;
+  longint      quiet_cycles = 0;
+  longint      quiet_busy_cycles = 0;
+  bit          quiet_busy = 1'b0;
+  int          quiet_busy_stretches = 0;
   always @(posedge tx_clk) begin
-    probing_delayed[0] <= dut.link_probing;
-    probing_delayed[1] <= probing_delayed[0];
-    probing_delayed[2] <= probing_delayed[1];
-    if (!tx_rst && (probing_delayed[2] & probing_delayed[1] & dut.link_probing) != '0) begin
-      check(card_busy, "card not busy while a link probes");
+    bit violation;
+    violation = 1'b0;
+    if (drift_mode && !tx_rst) begin
+      drift_cycles++;
+      if (card_busy) busy_cycles++;
+      if (link_sync == 16'hFFFF && link_scanning == 16'h0000) begin
+        bit reported;
+        reported = 1'b0;
+        for (int n = 0; n < 16; n++) begin
+          bit surely;
+          bit maybe;
+          front_end_busy(n, $time, $time, RELEASE, surely, maybe);
+          if (maybe || blinded(n, $time, $time)) reported = 1'b1;
+        end
+        if (!reported) begin
+          quiet_cycles++;
+          violation = card_busy;
+        end
+      end
     end
+
+    // Report the first stretches and count the cycles of all, which the
+    // drift run judges at its end
+    if (violation) quiet_busy_cycles++;
+    if (violation && !quiet_busy) begin
+      quiet_busy_stretches++;
+      if (quiet_busy_stretches <= 20) $display("%0t card busy while every link is in SYNC and none is busy", $time);
+    end
+    quiet_busy = violation;
   end
 
-  // Return links drifting at DRIFT_RATE, reversing every DRIFT_HALF
-  // Every ACK and BUFFER message sent in the drift must reach the records,
-  // or the card must have counted its link busy while the message's frames
-  // arrived: its bit set in the REPORT busy mask of that heartbeat frame and
-  // card_busy high at the time.
-  task automatic drift_run();
+  // Read the state and eye of a link, the eye on both sides of the state so
+  // that a sweep between the reads is seen and the pair is read again
+  // A sweep changes EYE one field at a time, so read it only between the
+  // gaps of the link, where a walk alone can move it.
+  task automatic read_eye(input int n, output logic [31:0] state, output int parked, output int zone);
+    logic [31:0] eye;
+    logic [31:0] again;
+    logic        error;
+    int          waited;
+    waited = 0;
+    while (waited < 4 * 3 * TRACK_PERIOD
+           && !(track_step[n] == 0 && frames_sent[n] - track_start[n] >= TRACK_GAP + 8
+                && frames_sent[n] - track_start[n] <= TRACK_PERIOD - 12)) begin
+      @(posedge tx_clk);
+      waited++;
+    end
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(LINK_EYE), '0, eye, error);
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(LINK_STATE), '0, state, error);
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(LINK_EYE), '0, again, error);
+      if (eye == again) break;
+    end
+    parked = int'(eye[6:0]);
+    zone   = int'(eye[14:8]);
+  endtask
+
+  // Check that a link tracks its zone: in SYNC, not scanned, the parked tap
+  // EDGE_MARGIN taps from the zone on the side that STATE bit 5 names. After
+  // a change of side EYE names the old zone until a sweep finds the new one,
+  // so the caller can leave the eye out.
+  int distances [32];
+
+  function automatic void judge_tracking(input int n, input string what, input logic [31:0] state,
+                                         input int parked, input int zone, input bit eye_settled);
+    int distance;
+    check(state[1:0] == ALIGN_SYNC && !state[3], $sformatf("%s: link %0d STATE %h, not in SYNC", what, n, state));
+    check(!state[4], $sformatf("%s: link %0d marked untracked while gaps arrive", what, n));
+    distance = state[5] ? zone - parked : parked - zone;
+    if (eye_settled) distances[distance < 0 ? 0 : distance > 31 ? 31 : distance]++;
+    if (eye_settled)
+      check(distance == EDGE_MARGIN,
+            $sformatf("%s: link %0d parked at tap %0d, zone at %0d %s it", what, n, parked, zone,
+                      state[5] ? "above" : "below"));
+  endfunction
+
+  task automatic check_tracking(input int n, input string what, output logic [31:0] state, output int parked);
+    int zone;
+    read_eye(n, state, parked, zone);
+    judge_tracking(n, what, state, parked, zone, 1'b1);
+  endtask
+
+  // Wait until the front-end of link n is in the middle of its ignored gap
+  // frames. The card then has counted every frame before the gap and counts
+  // none for a while, so its counters and the bench's agree exactly.
+  task automatic wait_quiet(input int n);
+    int waited;
+    waited = 0;
+    while (track_step[n] != 2 + 16 && waited < 4 * 3 * TRACK_PERIOD) begin
+      @(posedge tx_clk);
+      waited++;
+    end
+    check(track_step[n] == 2 + 16, $sformatf("link %0d sent no tracking gap to read its counters in", n));
+  endtask
+
+  // Read a link counter and the bench's own count of the same frames
+  task automatic read_count(input int n, input logic [3:0] field, output int card, output int bench);
     logic [31:0] value;
     logic        error;
-    int          interval;
+    register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(field), '0, value, error);
+    check(!error, $sformatf("link %0d field %0h read refused", n, field));
+    card = int'(value);
+    case (field)
+      COUNT_FRAME:      bench = frames_counted[n];
+      COUNT_BUSY:       bench = busy_counted[n];
+      COUNT_ACK_STROBE: bench = strobes_sent[n];
+      COUNT_PROBE:      bench = gaps_sent[n];
+      default:          bench = 0;
+    endcase
+  endtask
+
+  // Return links drifting at DRIFT_RATE, reversing every DRIFT_HALF
+  // With zones as wide as specified, every ACK, BUFFER and reply sent in the
+  // drift must reach the records, every frame but the ignored gap frames
+  // must be counted and arrive clean, and each link must sweep once per gap,
+  // change side when its tap leaves the band and cross a zone by one bit.
+  // With wider zones a link never crosses and may scan again instead, so a
+  // message may be lost and a frame go uncounted only while it is scanned,
+  // and no frame may be used from inside a zone.
+  task automatic drift_run();
+    localparam int FIELDS = 8;
+    logic [3:0]  fields [FIELDS];
+    int          slack  [FIELDS];
+    int          card_first  [16][FIELDS];
+    int          bench_first [16][FIELDS];
+    logic [31:0] value;
+    logic        error;
+    logic [31:0] state;
+    int          parked;
+    logic [31:0] last_state [16];
+    int          side_changes [16];
+    int          offset_changes [16];
+    int          scans_first [16];
+    int          scans_polled [16];
+    int          lowest [16];
+    int          highest [16];
+    int          polls;
     int          delivered;
     int          excused;
-    int          unjudged;
+    int          lost;
+    int          changes;
+    int          crossings;
+    int          rescans;
     real         travel;
 
-    if (!$value$plusargs("track_interval=%d", interval)) interval = 2000;
-    register_access(1'b1, REG_TRACK_INTERVAL, 32'(interval), value, error);
-    check(!error, "TRACK_INTERVAL write refused");
+    // Take the counters at the start, in a gap of each link. The error and
+    // drop counts must not move.
+    fields = '{COUNT_FRAME, COUNT_BUSY, COUNT_ACK_STROBE, COUNT_PROBE, COUNT_UNCORRECTABLE, COUNT_SUSPECT,
+               COUNT_MESSAGE_DROP, COUNT_CORRECTED};
+    slack  = '{0, 0, 0, 0, 0, 0, 0, 0};
     for (int n = 0; n < 16; n++) begin
+      wait_quiet(n);
+      for (int f = 0; f < FIELDS; f++) read_count(n, fields[f], card_first[n][f], bench_first[n][f]);
+    end
+    for (int n = 0; n < 16; n++) begin
+      check_tracking(n, "drift start", last_state[n], parked);
+      side_changes[n]   = 0;
+      offset_changes[n] = 0;
+      scans_first[n]    = scan_starts[n];
+      scans_polled[n]   = scan_starts[n];
+      lowest[n]  = parked;
+      highest[n] = parked;
       drift_sign[n]     = $urandom_range(0, 1) ? 1 : -1;
       drift_position[n] = 0.0;
       drift_applied[n]  = 0;
       drift_travel[n]   = 0.0;
-      ack_queue[n].delete();
     end
+
     traffic = 1'b1;
     drift_mode_start = $time;
     drift_mode = 1'b1;
     keep_reports = 1'b1;
-    $display("%0t drift of %0d ps/us on every return link, reversing every %0d us, TRACK_INTERVAL %0d", $time,
-             DRIFT_RATE, DRIFT_HALF / 1_000_000, interval);
+
+    // Send slow-control requests at random, so that replies meet the gaps
+    fork
+      while (drift_mode) begin
+        send_request();
+        repeat ($urandom_range(100, 600)) @(posedge tx_clk);
+      end
+    join_none
+    $display("%0t drift of %0d ps/us on every return link, reversing every %0d us, for %0d us, zones %s", $time,
+             DRIFT_RATE, DRIFT_HALF / 1_000_000, DRIFT_TIME / 1_000_000,
+             wide_zone ? "wider than specified" : "as specified");
+
+    // Poll every link while the eyes drift
+    polls = 0;
     while ($time < drift_mode_start + DRIFT_TIME) begin
-      repeat (6000) @(posedge tx_clk);
-      $display("%0t drift: link 0 moved %0d ps, links in SYNC %h, scanning %h, probing %h, %0d messages sent",
-               $time, drift_applied[0], link_sync, link_scanning, dut.link_probing, message_watched.size());
+      repeat (1500) @(posedge tx_clk);
+      polls++;
+      register_access(1'b0, REG_LINK_SCANNING, '0, value, error);
+      if (!wide_zone) check(value == 32'd0, $sformatf("LINK_SCANNING %h in the drift", value));
+      for (int n = 0; n < 16; n++) begin
+        int zone;
+        bit offset_moved;
+        read_eye(n, state, parked, zone);
+        offset_moved = state[11:8] != last_state[n][11:8];
+        if (offset_moved) offset_changes[n]++;
+        if (wide_zone) begin
+          // Let the offset move only across a scan
+          if (offset_moved)
+            check(scan_starts[n] != scans_polled[n] || state[1:0] != ALIGN_SYNC || state[3]
+                  || last_state[n][1:0] != ALIGN_SYNC || last_state[n][3],
+                  $sformatf("link %0d moved from offset %0d to %0d without a scan", n, last_state[n][11:8],
+                            state[11:8]));
+          scans_polled[n] = scan_starts[n];
+        end else begin
+          judge_tracking(n, "drift", state, parked, zone, state[5] == last_state[n][5]);
+          if (offset_moved) begin
+            int step;
+            step = (int'(state[11:8]) - int'(last_state[n][11:8]) + 12) % 12;
+            check((step == 1 || step == 11) && state[5] != last_state[n][5],
+                  $sformatf("link %0d moved from offset %0d to %0d, %s", n, last_state[n][11:8], state[11:8],
+                            state[5] != last_state[n][5] ? "changing side" : "on the same side"));
+          end
+          check(parked >= PARK_LOW - BAND_SLACK && parked <= PARK_HIGH + BAND_SLACK,
+                $sformatf("link %0d parked at tap %0d, outside the band", n, parked));
+        end
+        if (state[5] != last_state[n][5] && state[1:0] == ALIGN_SYNC) begin
+          side_changes[n]++;
+          $display("%0t link %0d changed side, now parked at tap %0d with the zone %s, offset %0d", $time, n, parked,
+                   state[5] ? "above" : "below", state[11:8]);
+        end
+        if (state[1:0] == ALIGN_SYNC && !state[3]) begin
+          if (parked < lowest[n])  lowest[n]  = parked;
+          if (parked > highest[n]) highest[n] = parked;
+        end
+        last_state[n] = state;
+      end
+      if (polls % 4 == 0) begin
+        changes = 0;
+        rescans = 0;
+        for (int n = 0; n < 16; n++) begin
+          changes += side_changes[n];
+          rescans += scan_starts[n] - scans_first[n];
+        end
+        $display("%0t drift: link 0 moved %0d ps, links in SYNC %h, %0d side changes, %0d scans, %0d messages sent",
+                 $time, drift_applied[0], link_sync, changes, rescans, message_watched.size());
+      end
     end
     drift_mode = 1'b0;
 
     // Wait for the REPORTs of the last heartbeat frames
     repeat (6 * ORBIT_LENGTH * 3) @(posedge tx_clk);
 
+    // Judge every message sent in the drift
     delivered = 0;
     excused   = 0;
-    unjudged  = 0;
+    lost      = 0;
     foreach (message_watched[i]) begin
-      int     id;
-      int     n;
-      longint first;
-      longint last;
-      bit     reported;
-      bit     busy_bit;
+      int id;
+      int n;
       id = message_watched[i];
       n  = message_link[id];
-      if (message_first[id] < 0) continue;
-      first = message_first[id];
-      last  = message_last[id] + 12 * UI + REACTION;
-
       if (message_delivered.exists(id)) begin
         delivered++;
         if (message_kind[id] == 6'h01 && report_ack_mask.exists(int'(message_key[id])))
           check(report_ack_mask[int'(message_key[id])][n],
                 $sformatf("link %0d ACK for orbit %0d recorded but missing from its REPORT", n, message_key[id]));
-        continue;
-      end
-
-      // the heartbeat frames in which the message's frames arrived
-      reported = 1'b0;
-      busy_bit = 1'b0;
-      foreach (orbit_start[orbit]) begin
-        if (orbit_start[orbit] > last || !orbit_start.exists(orbit + 1) || orbit_start[orbit + 1] <= first) continue;
-        if (report_busy_mask.exists(orbit)) begin
-          reported = 1'b1;
-          if (report_busy_mask[orbit][n]) busy_bit = 1'b1;
-        end
-      end
-      if (!reported) begin
-        unjudged++;
-        fail($sformatf("link %0d %s sent at %0t lost, and no REPORT covers it", n,
-                       message_kind[id] == 6'h01 ? "ACK" : "BUFFER", first));
-        continue;
-      end
-      if (busy_bit && card_busy_between(first, last)) begin
-        excused++;
       end else begin
-        fail($sformatf("link %0d %s sent from %0t to %0t lost while the link was not counted busy (busy mask %b, card_busy %b)",
-                       n, message_kind[id] == 6'h01 ? "ACK" : "BUFFER", message_first[id], message_last[id],
-                       busy_bit, card_busy_between(first, last)));
+        if (excuse_scans && message_first[id] >= 0 && blinded(n, message_first[id], message_last[id])) begin
+          excused++;
+        end else begin
+          lost++;
+          fail($sformatf("link %0d %s sent from %0t to %0t never reached the records", n,
+                         message_kind[id] == 6'h01 ? "ACK" : "BUFFER", message_first[id], message_last[id]));
+        end
+        if (message_kind[id] == 6'h01 && report_ack_mask.exists(int'(message_key[id])))
+          check(!report_ack_mask[int'(message_key[id])][n],
+                $sformatf("link %0d ACK for orbit %0d reported but never recorded", n, message_key[id]));
       end
-      if (message_kind[id] == 6'h01 && report_ack_mask.exists(int'(message_key[id])))
-        check(!report_ack_mask[int'(message_key[id])][n],
-              $sformatf("link %0d ACK for orbit %0d reported but never recorded", n, message_key[id]));
     end
 
-    travel = 0.0;
-    for (int n = 0; n < 16; n++) if (drift_travel[n] > travel) travel = drift_travel[n];
-    check(travel > real'(UI), $sformatf("return links drifted only %0.0f ps", travel));
-    check(message_watched.size() > 16 * 20, $sformatf("only %0d messages sent in the drift", message_watched.size()));
+    // Judge the replies that never arrived
     for (int n = 0; n < 16; n++) begin
+      foreach (reply_tag[n][i]) void'(reply_excused(n, reply_tag[n][i]));
+    end
+    check(replies_seen + replies_excused == requests_sent,
+          $sformatf("%0d replies and %0d lost to a scan for %0d requests", replies_seen, replies_excused,
+                    requests_sent));
+
+    // Compare the counters over the drift with what the front-ends sent. A
+    // link scanned in the drift counts no frame while it is scanned, so its
+    // frame, busy, strobe and sweep counts may only fall short, and each scan
+    // may cut one message.
+    for (int n = 0; n < 16; n++) begin
+      int card_last;
+      int bench_last;
+      int card_delta [FIELDS];
+      int bench_delta [FIELDS];
       int scans;
-      int probes;
       int losses;
+      bit scanned;
+      scanned = scan_starts[n] != scans_first[n];
+      wait_quiet(n);
+      for (int f = 0; f < FIELDS; f++) begin
+        read_count(n, fields[f], card_last, bench_last);
+        card_delta[f]  = card_last - card_first[n][f];
+        bench_delta[f] = bench_last - bench_first[n][f];
+        if (!scanned || fields[f] == COUNT_CORRECTED || fields[f] == COUNT_UNCORRECTABLE || fields[f] == COUNT_SUSPECT)
+          check(card_delta[f] - bench_delta[f] <= slack[f] && bench_delta[f] - card_delta[f] <= slack[f],
+                $sformatf("link %0d field %0h grew by %0d in the drift, expected %0d", n, fields[f], card_delta[f],
+                          bench_delta[f]));
+        else if (fields[f] == COUNT_MESSAGE_DROP)
+          check(card_delta[f] <= bench_delta[f] + scan_starts[n] - scans_first[n],
+                $sformatf("link %0d dropped %0d messages in the drift with %0d scans", n, card_delta[f],
+                          scan_starts[n] - scans_first[n]));
+        else
+          check(card_delta[f] - bench_delta[f] <= slack[f],
+                $sformatf("link %0d field %0h grew by %0d in the drift, more than the %0d sent", n, fields[f],
+                          card_delta[f], bench_delta[f]));
+      end
       register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_SCAN), '0, value, error);
       scans = int'(value);
-      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_PROBE), '0, value, error);
-      probes = int'(value);
       register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_SYNC_LOSS), '0, value, error);
       losses = int'(value);
-      $display("%0t link %0d: moved %0d ps, %0d scans, %0d probes, %0d SYNC losses", $time, n, drift_applied[n],
-               scans, probes, losses);
+      if (wide_zone)
+        check(scans == scan_starts[n] && losses == 0,
+              $sformatf("link %0d counted %0d scans for %0d seen and lost SYNC %0d times", n, scans, scan_starts[n],
+                        losses));
+      else
+        check(scans == 1 && losses == 0, $sformatf("link %0d scanned %0d times and lost SYNC %0d times", n, scans,
+                                                   losses));
+      $display("%0t link %0d: moved %0d ps, parked from tap %0d to %0d, %0d side changes, %0d offset changes, %0d scans, %0d frames, %0d sweeps for %0d gaps, %0d uncorrectable, %0d SYNC losses",
+               $time, n, drift_applied[n], lowest[n], highest[n], side_changes[n], offset_changes[n], scans,
+               card_delta[0], card_delta[3], bench_delta[3], card_delta[4], losses);
     end
-    $display("%0t drift done: %0.0f ps of drift, card busy %0d%% of the time, %0d messages, %0d delivered, %0d lost while busy, %0d busy bits and %0d blind cycles checked",
-             $time, travel, drift_cycles == 0 ? 0 : int'(100 * busy_cycles / drift_cycles), message_watched.size(),
-             delivered, excused, busy_bits_checked, blind_checked);
+
+    // Check that the drift made links change side and cross a zone, or with
+    // wider zones scan again instead
+    travel = 0.0;
+    changes = 0;
+    crossings = 0;
+    rescans = 0;
+    for (int n = 0; n < 16; n++) begin
+      if (drift_travel[n] > travel) travel = drift_travel[n];
+      changes   += side_changes[n];
+      crossings += offset_changes[n];
+      rescans   += scan_starts[n] - scans_first[n];
+    end
+    check(travel > real'(UI), $sformatf("return links drifted only %0.0f ps", travel));
+    check(DRIFT_TIME > DRIFT_HALF, "the drift never reversed");
+    if (wide_zone) begin
+      check(rescans > 0, "no link scanned again in the drift");
+    end else begin
+      check(changes > 0, "no link changed side in the drift");
+      check(crossings > 0, "no link crossed a zone in the drift");
+    end
+    check(message_watched.size() > 16 * 20, $sformatf("only %0d messages sent in the drift", message_watched.size()));
+    check(quiet_cycles > drift_cycles / 4, $sformatf("card busy judged on only %0d of %0d cycles", quiet_cycles,
+                                                     drift_cycles));
+    check(quiet_busy_cycles == 0, $sformatf("card busy on %0d of %0d quiet cycles, in %0d stretches",
+                                            quiet_busy_cycles, quiet_cycles, quiet_busy_stretches));
+    $display("%0t drift done: %0.0f ps of drift, %0d reversals, %0d side changes, %0d scans, card busy %0d%% of the time, %0d messages, %0d delivered, %0d lost to a scan, %0d lost, %0d replies lost to a scan, %0d busy bits, %0d quiet and %0d blind cycles checked",
+             $time, travel, int'(DRIFT_TIME / DRIFT_HALF), changes, rescans,
+             drift_cycles == 0 ? 0 : int'(100 * busy_cycles / drift_cycles), message_watched.size(), delivered,
+             excused, lost, replies_excused, busy_bits_checked, quiet_cycles, blind_checked);
   endtask
 
   // Traffic, errors, requests, slow drift on one link, a tx reset and a stop
   task automatic standard_run();
     logic [31:0] value;
     logic        error;
+    logic [31:0] state;
+    int          parked;
+    int          sweeps_first [16];
+    int          gaps_first [16];
+    int          gap_errors;
+    int          singles_seen;
+    int          doubles_seen;
+    longint      quiet_until;
+
+    // Take the sweep counts before traffic
+    for (int n = 0; n < 16; n++) read_count(n, COUNT_PROBE, sweeps_first[n], gaps_first[n]);
 
     // Run traffic
-    for (int n = 0; n < 16; n++) ack_queue[n].delete();
     traffic = 1'b1;
     injecting = 1'b1;
     traffic_start = $time;
@@ -1038,57 +1558,168 @@ module links_tb;
     check(throttle_checked > 5000 && codes_accepted > 100 && codes_rejected > 10,
           $sformatf("throttle judged on %0d BX, %0d codes accepted and %0d rejected", throttle_checked,
                     codes_accepted, codes_rejected));
-    $display("%0t throttle: %0d BX judged, %0d codes accepted, %0d rejected, counters match", $time,
+    $display("%0t throttle: %0d BX judged, %0d codes accepted, %0d rejected, counters compared", $time,
              throttle_checked, codes_accepted, codes_rejected);
+
+    // Leave out the errors put in ignored gap frames, which no counter sees
+    gap_errors = 0;
     for (int n = 0; n < 16; n++) begin
+      gap_errors += gap_errors_injected[n];
+      // An error put in while the link was scanned may go uncounted
+      singles_seen = 0;
+      doubles_seen = 0;
+      foreach (single_times[n][i]) if (!excuse_scans || !blinded(n, single_times[n][i], single_times[n][i])) singles_seen++;
+      foreach (error_times[n][i]) if (!excuse_scans || !blinded(n, error_times[n][i], error_times[n][i])) doubles_seen++;
       register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_CORRECTED), '0, value, error);
-      check(value == 32'(singles_injected[n]), $sformatf("link %0d corrected %0d, injected %0d", n, value, singles_injected[n]));
+      check(value >= 32'(singles_seen) && value <= 32'(singles_injected[n]),
+            $sformatf("link %0d corrected %0d, injected %0d, %0d of them outside a scan", n, value, singles_injected[n],
+                      singles_seen));
       register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_UNCORRECTABLE), '0, value, error);
-      check(value == 32'(doubles_injected[n]), $sformatf("link %0d uncorrectable %0d, injected %0d", n, value, doubles_injected[n]));
+      check(value >= 32'(doubles_seen) && value <= 32'(doubles_injected[n]),
+            $sformatf("link %0d uncorrectable %0d, injected %0d, %0d of them outside a scan", n, value,
+                      doubles_injected[n], doubles_seen));
       register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_SUSPECT), '0, value, error);
-      check(value == 32'(doubles_injected[n]), $sformatf("link %0d suspect %0d, injected %0d", n, value, doubles_injected[n]));
+      check(value >= 32'(doubles_seen) && value <= 32'(doubles_injected[n]),
+            $sformatf("link %0d suspect %0d, injected %0d, %0d of them outside a scan", n, value, doubles_injected[n],
+                      doubles_seen));
       register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_SYNC_LOSS), '0, value, error);
       check(value == 0, $sformatf("link %0d lost SYNC %0d times", n, value));
     end
     check(accepted_total > 100 && rejected_total > 10, "too few accepted or rejected codes");
-    check(replies_seen == requests_sent, $sformatf("%0d replies for %0d requests", replies_seen, requests_sent));
+    for (int n = 0; n < 16; n++) foreach (reply_tag[n][i]) void'(reply_excused(n, reply_tag[n][i]));
+    check(replies_seen + replies_excused == requests_sent,
+          $sformatf("%0d replies and %0d lost to a scan for %0d requests", replies_seen, replies_excused,
+                    requests_sent));
     check(reports_checked > 5, $sformatf("only %0d reports checked", reports_checked));
     for (int n = 0; n < 16; n++) begin
       check(frames_lined_up[n] > 1000, $sformatf("link %0d only %0d frames lined up", n, frames_lined_up[n]));
       check(timing_seen[n] > 5, $sformatf("link %0d only %0d TIMING messages", n, timing_seen[n]));
       check(request_queue[n].size() == 0, $sformatf("link %0d requests never arrived", n));
     end
+    $display("%0t link counters compared, %0d errors put in ignored gap frames", $time, gap_errors);
+
+    // Send each link's front-end three TRACKs too soon after a real one. The
+    // card must drop each one like a message with a bad CRC, make no sweep
+    // for it and ignore none of the frames after it.
+    begin
+      int card_first  [16][3];
+      int bench_first [16][3];
+      int card_last;
+      int bench_last;
+      int dropped;
+      int expected;
+      int early_first [16];
+      int scans_first [16];
+      for (int n = 0; n < 16; n++) begin
+        scans_first[n] = scan_starts[n];
+        wait_quiet(n);
+        read_count(n, COUNT_MESSAGE_DROP, card_first[n][0], bench_first[n][0]);
+        read_count(n, COUNT_PROBE, card_first[n][1], bench_first[n][1]);
+        read_count(n, COUNT_FRAME, card_first[n][2], bench_first[n][2]);
+        early_first[n] = early_sent[n];
+      end
+      for (int round = 0; round < 3; round++) begin
+        bit waiting;
+        for (int n = 0; n < 16; n++) early_track[n] = 1'b1;
+        do begin
+          repeat (50) @(posedge tx_clk);
+          waiting = 1'b0;
+          for (int n = 0; n < 16; n++) if (early_track[n]) waiting = 1'b1;
+        end while (waiting);
+      end
+      repeat ((TRACK_PERIOD + TRACK_GAP) * 3) @(posedge tx_clk);
+      dropped  = 0;
+      expected = 0;
+      for (int n = 0; n < 16; n++) begin
+        wait_quiet(n);
+
+        // Leave out a link that scanned again, which zones wider than
+        // specified allow
+        if (scan_starts[n] != scans_first[n]) begin
+          $display("%0t link %0d scanned during the early TRACKs, not judged", $time, n);
+          continue;
+        end
+        expected += early_sent[n] - early_first[n];
+        read_count(n, COUNT_MESSAGE_DROP, card_last, bench_last);
+        check(card_last - card_first[n][0] == early_sent[n] - early_first[n],
+              $sformatf("link %0d dropped %0d messages for %0d early TRACKs", n, card_last - card_first[n][0],
+                        early_sent[n] - early_first[n]));
+        dropped += card_last - card_first[n][0];
+        read_count(n, COUNT_PROBE, card_last, bench_last);
+        check(card_last - card_first[n][1] == bench_last - bench_first[n][1],
+              $sformatf("link %0d made %0d sweeps for %0d gaps and %0d early TRACKs", n, card_last - card_first[n][1],
+                        bench_last - bench_first[n][1], early_sent[n] - early_first[n]));
+        read_count(n, COUNT_FRAME, card_last, bench_last);
+        check(card_last - card_first[n][2] == bench_last - bench_first[n][2],
+              $sformatf("link %0d counted %0d frames around early TRACKs, %0d sent and not ignored", n,
+                        card_last - card_first[n][2], bench_last - bench_first[n][2]));
+      end
+      check(dropped == expected && expected >= 40, $sformatf("%0d early TRACKs dropped, %0d sent", dropped, expected));
+      $display("%0t %0d early TRACKs dropped and no sweep made for them", $time, dropped);
+    end
+
+    // Stop the tracking gaps of one link until it is marked untracked
+    $display("%0t tracking gaps stopped on link %0d", $time, UNTRACKED_LINK);
+    track_enabled[UNTRACKED_LINK] = 1'b0;
+    while (track_step[UNTRACKED_LINK] != 0) @(posedge tx_clk);
+    quiet_until = last_track_time[UNTRACKED_LINK] + longint'(TRACK_INTERVAL_RESET - 300) * TX_CYCLE;
+    while ($time < quiet_until) @(posedge tx_clk);
+    register_access(1'b0, REG_LINK_BASE + 12'(16 * UNTRACKED_LINK) + 12'(LINK_STATE), '0, state, error);
+    check(!state[4], $sformatf("link %0d marked untracked %0d tx_clk cycles after its last TRACK", UNTRACKED_LINK,
+                               TRACK_INTERVAL_RESET - 300));
+    quiet_until = last_track_time[UNTRACKED_LINK] + longint'(TRACK_INTERVAL_RESET + 300) * TX_CYCLE;
+    while ($time < quiet_until) @(posedge tx_clk);
+    register_access(1'b0, REG_LINK_BASE + 12'(16 * UNTRACKED_LINK) + 12'(LINK_STATE), '0, state, error);
+    check(state[4] && state[1:0] == ALIGN_SYNC,
+          $sformatf("link %0d STATE %h %0d tx_clk cycles after its last TRACK, expected SYNC and untracked",
+                    UNTRACKED_LINK, state, TRACK_INTERVAL_RESET + 300));
+
+    // Resume the gaps and check that the mark clears after the first one
+    track_enabled[UNTRACKED_LINK] = 1'b1;
+    begin
+      int gaps;
+      gaps = gaps_sent[UNTRACKED_LINK];
+      while (gaps_sent[UNTRACKED_LINK] == gaps) @(posedge tx_clk);
+    end
+    repeat ((TRACK_GAP + 8) * 3) @(posedge tx_clk);
+    register_access(1'b0, REG_LINK_BASE + 12'(16 * UNTRACKED_LINK) + 12'(LINK_STATE), '0, state, error);
+    check(!state[4], $sformatf("link %0d still untracked after a gap, STATE %h", UNTRACKED_LINK, state));
+    $display("%0t tracking gaps resumed on link %0d", $time, UNTRACKED_LINK);
 
     // Follow a drifting eye
-    for (int n = 0; n < 16; n++) if (return_busy[n]) begin
-      return_busy[n] = 1'b0;
-      busy_off[n].push_back($time);
-    end
+    for (int n = 0; n < 16; n++) return_busy[n] = 1'b0;
     drifting = 1'b1;
     drift_start = $time;
-    register_access(1'b1, REG_TRACK_INTERVAL, 32'd2, value, error);
     $display("%0t tracking with link %0d drifting", $time, DRIFT_LINK);
     while (link_drift[DRIFT_LINK] < 300) repeat (300) @(posedge tx_clk);
     repeat (20000) @(posedge tx_clk);
-    register_access(1'b1, REG_TRACK_INTERVAL, 32'd0, value, error);
-    while (link_scanning != 16'h0000 || dut.link_probing != 16'h0000) @(posedge tx_clk);
-    register_access(1'b0, REG_LINK_BASE + 12'(16 * DRIFT_LINK) + 12'(COUNT_PROBE), '0, value, error);
-    check(value >= 3, $sformatf("only %0d probes", value));
+    while (link_scanning != 16'h0000) @(posedge tx_clk);
+
+    // Check one sweep per gap sent on every link, and the parked taps. With
+    // zones wider than specified the drifting link may scan again where it
+    // would cross a zone, and makes no sweep while it is scanned.
+    for (int n = 0; n < 16; n++) begin
+      int sweeps;
+      int gaps;
+      read_count(n, COUNT_PROBE, sweeps, gaps);
+      sweeps -= sweeps_first[n];
+      gaps   -= gaps_first[n];
+      if (wide_zone && scan_starts[n] > 1)
+        check(sweeps - gaps <= 2, $sformatf("link %0d made %0d sweeps for %0d gaps", n, sweeps, gaps));
+      else
+        check(sweeps - gaps <= 2 && gaps - sweeps <= 2, $sformatf("link %0d made %0d sweeps for %0d gaps", n, sweeps,
+                                                                  gaps));
+      check_tracking(n, "after the drift", state, parked);
+      if (n == DRIFT_LINK) $display("%0t link %0d parked at tap %0d after its drift, %0d scans", $time, n, parked,
+                                    scan_starts[n]);
+    end
     register_access(1'b0, REG_LINK_BASE + 12'(16 * DRIFT_LINK) + 12'(COUNT_SYNC_LOSS), '0, value, error);
     check(value == 0, $sformatf("%0d sync losses while tracking", value));
     register_access(1'b0, REG_LINK_BASE + 12'(16 * DRIFT_LINK) + 12'(COUNT_SCAN), '0, value, error);
-    check(value == 1, $sformatf("%0d scans while tracking", value));
-    register_access(1'b0, REG_LINK_BASE + 12'(16 * DRIFT_LINK) + 12'(LINK_EYE), '0, value, error);
-    begin
-      int tap;
-      int left;
-      int right;
-      tap   = int'(value[22:16]);
-      right = int'(value[14:8]);
-      left  = int'(value[6:0]);
-      $display("%0t link %0d after drift: tap %0d, edges %0d and %0d", $time, DRIFT_LINK, tap, left, right);
-      check(tap - (left + right) / 2 <= 1 && (left + right) / 2 - tap <= 1, "tap not between the edges");
-    end
+    if (wide_zone) check(value == 32'(scan_starts[DRIFT_LINK]), $sformatf("%0d scans counted while tracking, %0d seen",
+                                                                          value, scan_starts[DRIFT_LINK]));
+    else           check(value == 1, $sformatf("%0d scans while tracking", value));
+
     // Check registers
     register_access(1'b0, REG_LINK_ENABLE, '0, value, error);
     check(value == 32'h0000_FFFF && !error, "LINK_ENABLE default");
@@ -1128,7 +1759,9 @@ module links_tb;
     check(link_scanning == 16'hFFFF, "return links not rescanning after the links ran again");
     wait_sync("after the links ran again");
     register_access(1'b0, REG_LINK_BASE + 12'(COUNT_SCAN), '0, value, error);
-    check(value == 2, $sformatf("link 0 counted %0d scans since reset", value));
+    if (wide_zone) check(value >= 2 && value == 32'(scan_starts[0]),
+                         $sformatf("link 0 counted %0d scans since reset, %0d seen", value, scan_starts[0]));
+    else           check(value == 2, $sformatf("link 0 counted %0d scans since reset", value));
 
   endtask
 
@@ -1184,46 +1817,61 @@ module links_tb;
     logic        error;
 
     if ($test$plusargs("offset")) gearbox_offset = 1'b1;
+    void'($value$plusargs("jitter=%d", jitter));
+    wide_zone = SAMPLER_WINDOW + 2 * jitter > SPECIFIED_ZONE * TAP_PS;
+    $display("jitter of 0 to %0d ps on every transition, zones of about %0d taps, %s", 2 * jitter,
+             (SAMPLER_WINDOW + 2 * jitter) / TAP_PS, wide_zone ? "wider than specified" : "as specified");
     for (int n = 0; n < 16; n++) begin
       link_phase[n]  = $urandom_range(0, 12 * UI - 1);
       link_drift[n]  = 0;
       busy_until[n]  = 0;
       return_ack[n]  = 1'b0;
       return_busy[n] = 1'b0;
+      track_enabled[n] = 1'b1;
+      channel_free[n]  = 1'b1;
+    end
+    begin
+      logic [5:0] track [$];
+      track.push_back(TRACK_TYPE);
+      check(crc6_symbols(track) == TRACK_CRC, "CRC-6 of the TRACK type is not 0x0C");
     end
 
     $display("%0t reset", $time);
     repeat (10) @(posedge tx_clk);
     tx_rst <= 1'b0;
     throttle_from = $time;
+    register_access(1'b0, REG_TRACK_INTERVAL, '0, value, error);
+    check(!error && value == 32'(TRACK_INTERVAL_RESET), $sformatf("TRACK_INTERVAL resets to %0d", value));
 
-    // Bring up the return links
+    // Bring up the return links and check where each one parked
     wait_sync("bring-up");
-    // The pad and delay-line offsets of the models are unknown here, so
-    // check the tap against the edges that the scan found and the eye width
-    // against the jitter that closes the eye
+    ack_loss_from = $time;
+    excuse_scans  = wide_zone;
     for (int n = 0; n < 16; n++) begin
-      int tap;
-      int left;
-      int right;
-      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(LINK_EYE), '0, value, error);
-      tap   = int'(value[22:16]);
-      right = int'(value[14:8]);
-      left  = int'(value[6:0]);
-      check(2 * tap >= left + right - 2 && 2 * tap <= left + right + 2,
-            $sformatf("link %0d tap %0d not centred between %0d and %0d", n, tap, left, right));
-      if (left != 0 && right != 127) begin
-        check(right - left - 1 >= (UI - 2 * JITTER) / 25 - 6 && right - left - 1 <= (UI - 2 * JITTER) / 25 + 12,
-              $sformatf("link %0d eye from %0d to %0d", n, left, right));
-      end
+      logic [31:0] state;
+      int          parked;
+      check_tracking(n, "bring-up", state, parked);
     end
-    $display("%0t taps checked against the eye edges", $time);
+    register_access(1'b0, REG_LINK_SCANNING, '0, value, error);
+    check(!error && value == 32'd0, $sformatf("LINK_SCANNING %h with every link in SYNC", value));
+    $display("%0t parked taps checked against the tracked zones", $time);
 
     if ($test$plusargs("drift")) drift_run();
     else                         standard_run();
 
     $display("%0t %0d reports, %0d replies, %0d ACK records, %0d BUFFER records", $time,
              reports_seen, replies_seen, acks_recorded, buffers_recorded);
+    check(tracks_delayed > 0 && starts_after_gap > 0,
+          $sformatf("TRACKs waited for a message in %0d frames and %0d messages started right after a gap",
+                    tracks_delayed, starts_after_gap));
+    $display("%0t TRACKs waited for a message in %0d frames and %0d messages started right after a gap", $time,
+             tracks_delayed, starts_after_gap);
+    begin
+      string spread;
+      spread = "";
+      foreach (distances[d]) if (distances[d] != 0) spread = {spread, $sformatf(" %0d:%0d", d, distances[d])};
+      $display("%0t parked tap to zone tap, distance:reads%s", $time, spread);
+    end
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end

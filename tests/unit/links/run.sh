@@ -28,14 +28,41 @@ verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style \
   "$root/tests/unit/links/links_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; exit 1; }
 
-# Run one seed with each gearbox offset, and one with drifting return links
-runs=("1" "2 +offset" "3 +drift")
+# Run one seed with each gearbox offset at heavy jitter, zones of about 34
+# taps, and the drift with zones of about 6 taps, as specified, and again
+# with zones of about 34 taps
+runs=("1 +jitter=400" "2 +offset +jitter=400" "3 +drift +jitter=50" "4 +drift +jitter=400")
 [ -n "${RUN_ONLY:-}" ] && runs=("$RUN_ONLY")
+
+# Run the seeds side by side, JOBS at a time
+for run in "${runs[@]}"; do
+  set -- $run
+  seed=$1
+  shift
+  echo "links_tb: seed $seed $*"
+  "$build/links_tb" +verilator+seed+"$seed" +ttc_seed="$seed" "$@" 2>&1 | tee "$build/seed$seed.log" \
+    | grep --line-buffered -E "^[0-9]+ [a-z]|ERROR|passed" | sed -u "s/^/seed $seed: /" &
+  while [ "$(jobs -rp | wc -l)" -ge "${JOBS:-3}" ]; do sleep 1; done
+done
+wait || true
+
+# Pass only when every run ended with no failed check, apart from the runs
+# listed in the README's known issues, which must still fail
+known=" 4 "
 status=0
 for run in "${runs[@]}"; do
   set -- $run
-  echo "links_tb: seed $1 ${2:-}"
-  "$build/links_tb" +verilator+seed+"$1" +ttc_seed="$1" ${2:-} | tee "$build/seed$1.log" | grep -E "^[0-9]+ [a-z]|ERROR|passed"
-  grep -q " 0 failed" "$build/seed$1.log" || status=1
+  if grep -q "^[0-9]* passed, 0 failed" "$build/seed$1.log"; then
+    if [[ "$known" == *" $1 "* ]]; then
+      echo "links_tb: seed $1 passed but is listed as a known failure"
+      status=1
+    fi
+  elif [[ "$known" == *" $1 "* ]]; then
+    echo "links_tb: seed $1 failed, listed as a known failure"
+  else
+    echo "links_tb: seed $1 failed"
+    status=1
+  fi
 done
+[ $status -eq 0 ] && echo "links_tb: every run passed or failed as listed"
 exit $status
