@@ -91,10 +91,11 @@ First review
        and the error measure is separate from the code.
      - Top-level test with a random phase per return link and slow drift, busy
        from a front-end during tracking, no accepted trigger lost.
-     - passed at 2 ps/us drift reversing every 400 us (CI case
-       sequence-slow, all six steps including return_links, commit f960f6c);
-       failed at 20 ps/us reversing every 100 us (CI case sequence), where
-       bring-up does not finish within 4 ms
+     - passed at 20 ps/us drift reversing every 100 us (CI case sequence)
+       and at 2 ps/us reversing every 400 us (sequence-slow), all six steps
+       each, commit ad55d41; the link unit test's drift run passes at 20 ps/us
+       with zones of about 6 taps and fails with zones of about 34 taps
+       (seed 4, listed in the README), commit 991837b
    * - R6
      - One 16-byte reply per datagram is 84 bytes on the wire, so 2 M replies
        per second need 168 MB/s, 134% of the line.
@@ -286,7 +287,8 @@ against the requirements and the plan in the same way as the plan itself.
        zones at one offset, and a walk goes the measured eye less
        ``2 * EDGE_MARGIN + WALK_MARGIN`` taps.
      - Top-level drift cases; link unit drift run.
-     - see R5
+     - passed: top-level sequence (commit ad55d41); link unit seed 3, with
+       walks and crossings and every frame counted (commit 991837b)
    * - G2
      - The ACK for orbit 1,072 holds the symbols 0x04 and 0x0C. When its type
        frame is uncorrectable the parser reads the body after two idle-like
@@ -295,8 +297,9 @@ against the requirements and the plan in the same way as the plan itself.
      - major
      - A TRACK is recognised only 126 frames or more after the last one.
      - Model test with the misframed ACK.
-     - see the model tests; a misframed TRACK 126 frames or more after the
-       last one is still taken (README, known issues)
+     - passed: model tests of the spacing boundary and a misframed ACK body,
+       each seen to fail on a planted fault (commit ad55d41); a misframed
+       TRACK 126 frames or more after the last one is still taken (README)
    * - G3
      - A front-end reset in the middle of a gap sends busy and an ACK in
        frames that the card ignores, so busy is seen up to 29 BX after the
@@ -306,7 +309,9 @@ against the requirements and the plan in the same way as the plan itself.
        the busy guarantee counts from the first frame after a gap, so a
        front-end raises busy 48 BX ahead of a reset that would lose codes.
      - Model test of a reset in a gap; top-level front-end reset step.
-     - see the model tests
+     - passed: model tests with a reset at every frame of a gap (commit
+       ad55d41); the top-level front-end reset step passes but does not aim
+       at a gap
    * - G4
      - A crossing parked a fixed 20 taps beyond the zone, which assumed a zone
        of at most 8 taps and 25 ps taps. A 16-tap zone left 4 taps of margin,
@@ -358,3 +363,13 @@ Found by the testbench
      - Top-level resets case; clock-loss cases on several seeds.
      - passed: ``resets`` and clock loss on seeds 105, 205, 305 and 405
        (runs/drain.md)
+   * - T2
+     - A crossing moves the frame offset by one bit inside a tracking gap.
+       Moved down across a word, it passed the slot of one frame, so the gap
+       counter ended a frame late and the card ignored a frame that it should
+       have used (7 of 11 downward crossings in the link unit test).
+     - minor
+     - The decoder counts the frames of the line through a gap: a five-cycle
+       spacing between frames counts two, a one-cycle spacing none.
+     - Link unit test drift run, FRAME_COUNT against the front-ends' counts.
+     - passed: seed 3 (commit 991837b)

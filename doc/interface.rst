@@ -673,17 +673,19 @@ the entry reaches the output register, and an entry that fails its check
 makes its own BX busy. That BX leaves with no trigger index and with busy
 set upstream.
 
-A front-end's busy passes four flops after the word that completes its return
-frame: the aligner's word and frame registers, the decoder's frame busy and the
-merge flop of its side of the die (links 0 to 7 or 8 to 15). ``card busy`` combines the two side flops with the card-wide
+A front-end's busy passes five flops after the word that completes its return
+frame: the aligner's word and frame registers, the decoder's frame busy, the
+link unit's busy and the merge flop of its side of the die (links 0 to 7 or 8
+to 15). ``card busy`` combines the two side flops with the card-wide
 conditions. The word is presented at most 21 UI after the return frame's first
 bit at the pins (11.5 UI to the centre of its last bit, 8 UI through the
 IDDRX2F and at most 1.6 UI in the DELAYF), and a code's strobe is launched 60
 UI after its downlink frame starts (58 UI with the gearbox offset). Every code
-whose downlink frame starts later than 21 UI before the first bit of a busy
-return frame is therefore rejected, which leaves 117 UI of margin to the bound
+whose downlink frame starts later than 17 UI before the first bit of a busy
+return frame is therefore rejected, which leaves 113 UI of margin to the bound
 of 8 BX in the specification's busy rules. Each further flop on this path costs
-4 UI of that margin.
+4 UI of that margin. A busy raised inside a tracking gap counts from the first
+frame after the gap (see the specification's tracking gaps).
 
 Sequencer
 ---------

@@ -73,7 +73,8 @@ cores of a loaded machine, `.ci/run` took 22.6 minutes, against 75 minutes when
 the stages ran one after another (runs/ci_time.md). The run uses 85
 core-minutes, so the 20 minutes aimed at needs a fifth core or a quiet machine:
 from a clean clone of 16bedc3 on this machine with little else running it took
-12.8 minutes.
+12.8 minutes, and from a clean clone of 991837b, with a coverage run alongside,
+16.1 minutes (every stage passed, 19 top-level cases).
 
 ## Targets
 
@@ -82,15 +83,15 @@ commit that produced it.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| pin-to-pin latency L | one value, at most 200 ns (96 UI) | 88.162 to 88.367 UI (183.3 to 183.8 ns) in every CI case that reaches traffic | `make ci`, commit f960f6c |
+| pin-to-pin latency L | one value, at most 200 ns (96 UI) | 88.162 to 88.409 UI (183.3 to 183.8 ns) in every CI case | `.ci/run` from a clean clone, commit 991837b |
 | latency spread across 16 links | within 1 UI (2.079 ns) | at most 199 ps in one BX | same |
 | latency after every reset and clock loss | identical | 88.195 to 88.284 UI after the rx, tx and ctrl resets (`resets`), 88.16 to 88.39 UI after two clock losses on each of seeds 105, 205, 305 and 405; the links drain before every stop, so no frame is cut | runs/drain.md |
-| triggers | every BX on all 16 links, no accepted trigger lost | met in every CI case but `sequence`, whose 20 ps/us drift case does not finish bring-up (not met) | same |
-| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 148.61 MHz on seed 1 (120.25 required), 142.13 to 148.17 on seeds 2 to 4; rx_clk 147.54 to 154.61; no hold violation | runs/pnr-4, commit f960f6c |
+| triggers | every BX on all 16 links, no accepted trigger lost | met in all 19 CI cases, including `sequence` (return-link drift of 20 ps/us reversing every 100 us, tracked in the front-ends' tracking gaps with no frame lost) | same |
+| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 129.07 MHz on seed 1 (120.25 required), 127.57 to 129.72 on seeds 2 to 4; rx_clk 129.70 to 140.51; no hold violation | runs/pnr-5, commit c5a117f |
 | 10,000 resets and clock losses | one latency value | not run; clock loss at all 24 half-UI positions of the BX and a tx delay sweep over one tx_eclk period give one L (88.15 to 88.41 UI) | runs/clock_loss.md, runs/sweep.md |
 | netlist smoke test | passes on the synthesized netlist | `short-orbit` passes on the netlist with the register tap kept, with the same L (88.211 to 88.298 UI) and the same evaluation count as on the RTL | runs/netlist.md, commit e0f1e79 |
 | four-state run (Icarus) | no unknown control output after reset | 35 outputs known from 1 us to 1.6 ms after reset, `bc_clk_mon` from 1,314.6 us, links running from 1,510 us | runs/netlist.md, commit e0f1e79 |
-| testbench line coverage | 90% | 89.0% of RTL lines (2,249 of 2,527), not met | `make coverage`, commit d38e430 (runs/ci_time.md gives the method) |
+| testbench line coverage | 90% | 92.7% of RTL lines (2,542 of 2,741), met | `make coverage`, commit ad55d41 (runs/ci_time.md gives the method) |
 | error rates | from the model | doc/error_rates.rst, all 26 model checks pass | `ttcmodel rates --seed 1`, commit 6187143 |
 | slow-control protocol | model-checked | `make model`: 23 passed, 0 failed | runs/murphi.md |
 
@@ -98,29 +99,27 @@ commit that produced it.
 
 Missed targets and failing tests:
 
-- `sequence` (CI set) fails: with return-link drift of 20 ps/us reversing every
-  100 us the tracker cannot follow and bring-up does not finish in 4 ms, so its
-  stall, error, return-link, timing-settings and downlink-loss steps do not run.
-  The cause is in the aligner: a scan dwells 256 frames on each of 128 taps
-  (about 870 us), in which the eye moves by more than a UI, and TRACK_INTERVAL
-  counts units of 1,024 tx_clk cycles, so the case's 2000 means about 17 ms and
-  tracking never runs during it. The interface document gives TRACK_INTERVAL no
-  unit. The same case at 2 ps/us (`sequence-slow`) passes every step. Physical
-  drift is far slower, but the case stays in as written.
-- tx_clk closes at 142 to 149 MHz on the four seeds of runs/pnr-4 with the
-  device a third full. The link block alone reaches only 123 MHz out of
-  context, short of the third faster than 120 MHz that a unit alone should
-  leave, limited by the return aligner's eye tracker (also the worst path at
-  full size) and a request-queue counter. The Ethernet, history and flash units
-  will fill the device towards 58%.
+- Seed 4 of the link unit test fails and is listed in `tests/unit/links/run.sh`,
+  which requires it to keep failing. With about 400 ps of transition jitter
+  (zones of about 34 taps) and 20 ps/us of drift, a sweep sees the soft zone
+  11 to 15 taps late in the gap frames, which carry few transitions, so the
+  parked tap comes within 1 to 4 taps of the zone and 3 and 2 frames were
+  corrected on links 2 and 13. The specification covers zones of up to 12 taps
+  (about 240 ps of peak-to-peak jitter); a margin that grows with the zone would
+  need longer gaps or gap frames rich in transitions.
+
+- tx_clk closes at 127.6 to 129.7 MHz on the four seeds of runs/pnr-5, a
+  margin of 6 to 8%, down from 18 to 24% in runs/pnr-4 before the return
+  aligner was rewritten. The return-link unit alone reaches 180 to 184 MHz out
+  of context, so the loss comes from placement across the full device; the
+  worst path on every seed is the eye tracker's state decode into its enables.
+  Registering the scan measure's outputs did not help (122.7 to 133.7 MHz). The
+  link block as a whole was not run out of context again (123 MHz before the
+  rewrite). The Ethernet, history and flash units will fill the device towards
+  58%.
 - The register bus is idle in the full card's synthesis, so register-dependent
   paths (per-link statistics, slow-control request queues, record buffers) are
   constant-folded and not timed at full size.
-- Line coverage of the CI set is 89.0%, under the 90% target. The eye tracker's
-  probing and parking in the return aligner are never reached in the CI set,
-  nor the sub-time-frame settings change and COMMAND messages of the downlink
-  decoder, the register bus time-outs, the sequencer's lock-loss paths or the
-  slow-control requests of the link framers (which wait for the Ethernet unit).
 - The 10,000-reset and clock-loss run of the release is not built or run.
 - The netlist smoke test runs on a netlist that keeps the register tap, since
   the card image has no register bank left until the Ethernet unit exists, and
@@ -170,7 +169,7 @@ Deviations and weaknesses found:
 - The installed Trellis ecpmulti cannot build a golden image, so the factory
   flash image with its jump command needs another tool.
 - The testbench's busy and acknowledge excuses for a link that the card drops
-  on its own (scan, probe, loss of SYNC) rely on reads of `LINK_SCANNING` and
+  on its own (scan, loss of SYNC) rely on reads of `LINK_SCANNING` and
   `LINK_SYNC` about once per microsecond, widened to the read before, so they
   trust the card's own registers. They do not run in the resets, clock-loss and
   downlink-loss scenarios.
@@ -178,11 +177,39 @@ Deviations and weaknesses found:
   first of the 16 code words that give its new frame grid. Every start sends
   about five BX off the final grid, on `upstream_tx` as scrambled frames. The
   specification does not yet say how a link restarts or what it may send first.
-- The link unit test's drift run excuses a lost message by the heartbeat
-  frame's busy bit and the card-wide busy, which is coarse, and all its links
-  reverse together.
-- The specification gives no scan time and no bound on busy time while
-  tracking, and does not define "link busy" in the REPORT busy mask.
+- The return aligner tracks the eye by sweeping to the transition zone inside
+  tracking gaps that the front-ends send, not by single-tap steps around the
+  centre as the architecture planned. On a line without jitter the eye has no
+  corrected errors until the zone itself, so single-tap comparisons give no
+  direction (review row S5), and probing the edges in traffic discarded about
+  7% of each link's frames with their busy and acknowledges.
+- The tracking gaps cost the return message channel a third of its frames, and
+  the card learns of a busy raised in a gap up to 40 BX late, so a front-end
+  must accept codes for 48 BX after it raises busy. A return line that fails
+  inside a gap is seen up to 38 frames later than elsewhere.
+- A TRACK misframed from a message body 126 frames or more after the last one
+  is still taken, and hides 38 live frames. The spacing count is not cleared by
+  a rescan, in the RTL or the model.
+- Zones wider than 12 taps are never crossed, so such a link scans again (about
+  25 us of busy) each time the eye drifts a UI in that direction.
+- The crossing and the walk use no taps-per-UI figure, but other tap sizes than
+  25 ps were not simulated (review row G4). The field upgrade's wide mode has
+  no syndrome for the sweeps and for recognising a TRACK (review row G5).
+- The link unit test bounds a few things that the specification leaves open
+  (an excursion of 8 taps outside the band, the busy release time, 4 frames
+  around a scan), tests the spacing rule only with clearly early TRACKs, and
+  does not reset front-ends after start-up. The model tests cover the spacing
+  boundary, a misframed ACK body and resets at every frame of a gap; the
+  top-level front-end reset step does not aim at a gap.
+- With Verilator 5.046 an edge scheduled with a zero delay reaches the DELAYF
+  model late, hundreds of ps off the bit grid, so the link unit test draws its
+  jitter from 1 ps up.
+- The specification does not define "link busy" in the REPORT busy mask.
+- The CI set's line coverage meets its target, but the register decoder (78.8%
+  of its lines), the link framers' slow-control requests (84.3%) and the
+  record buffers (87.3%) wait for the Ethernet unit, and the sub-time-frame
+  settings change and COMMAND messages of the downlink decoder, the register
+  bus time-outs and the sequencer's lock-loss paths are not reached.
 - The planted case `plant-bound` of the testbench's planted set cannot fire on
   the present design, whose worst reaction to a front-end busy is 0.00 BX. The
   planted set is run by hand, not in CI.
