@@ -51,6 +51,10 @@ reported.
 | tx_clk margin on seed 1 | 23.6% | 7.3% |
 | TRELLIS_COMB | 26,611 | 27,970 |
 
+A variant that registered the scan measure's clean flag and offset reached
+133.74, 128.16, 123.49 and 122.68 MHz on tx_clk, no better on the mean, and was
+not kept.
+
 The tx margin fell from 23.6% to 7.3% on seed 1. The worst tx_clk path on every
 seed is inside one link's eye tracker, from the scan's run bookkeeping through
 the state decode to the enables of the sweep registers (seed 4: 7.84 ns, ten
