@@ -476,8 +476,6 @@ EDGE_MARGIN   12     distance in taps from the tap at which a sweep saw the
 SWEEP_LIMIT   20     taps that a sweep goes out from the parked tap
 CROSS_LIMIT   16     taps that a crossing may go past the near side of a zone
 WALK_MARGIN   8      taps that a walk stops short of ``EDGE_MARGIN``
-NARROW_SPAN   71     shortest measured eye, with both zones in range, at
-                     which the aligner crosses a zone
 PARK_LOW      24     lowest parked tap before the aligner changes side
 PARK_HIGH     103    highest parked tap before the aligner changes side
 ============= ====== ==========================================================
@@ -485,9 +483,10 @@ PARK_HIGH     103    highest parked tap before the aligner changes side
 A sweep sees a soft zone (one widened by jitter) a few taps late, so the parked
 tap lies nearer to it than ``EDGE_MARGIN``. The aligner is specified for zones
 of up to 12 taps, which is the sampler window and about 240 ps of
-peak-to-peak jitter. With wider zones it never crosses a zone and scans again
-where a crossing would be due, and under drift a sweep can see the zone so late
-that the parked tap comes within a few taps of it, where frames are corrected.
+peak-to-peak jitter. A wider zone does not let a crossing find good frames
+within ``CROSS_LIMIT`` taps, so the aligner scans again where a crossing would
+be due, and under drift a sweep can see the zone so late that the parked tap
+comes within a few taps of it, where frames are corrected.
 On a clean line the aligner follows
 the eye by up to 8 taps per gap in either direction, about 60 ps/us at a gap
 every 128 frames. A missed gap (a TRACK lost to a line error) halves that for
@@ -505,9 +504,8 @@ aligner changes side:
   gap. It sweeps to the zone as usual, moves the offset by one bit there, and
   sweeps on until three frames in a row are good at the new offset. It parks
   ``EDGE_MARGIN`` taps beyond the tap at which the first of them was sampled
-  and tracks the same zone from the far side. It does not cross when the eye
-  measured at the scan had both zones in range and was shorter than
-  ``NARROW_SPAN``, because such a zone is too wide to cross inside one gap.
+  and tracks the same zone from the far side. No figure of taps per UI is
+  used, so the crossing works for any tap size at which it fits the gap.
 
 A crossing that finds no good frames within ``CROSS_LIMIT`` taps, and a sweep
 that would park outside taps 1 to 126, start a new scan.

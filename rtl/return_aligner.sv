@@ -134,7 +134,6 @@ module eye_tracker #(
   parameter int SWEEP_LIMIT   = 20,
   parameter int CROSS_LIMIT   = 16,
   parameter int WALK_MARGIN   = 8,
-  parameter int NARROW_SPAN   = 71,
   parameter int PARK_LOW      = 24,
   parameter int PARK_HIGH     = 103
 ) (
@@ -261,7 +260,6 @@ module eye_tracker #(
   logic        low_nearer;
   logic [7:0]  span;
   logic [6:0]  walk_taps;
-  logic        narrow;
 
   logic signed [8:0] found_signed;
   logic signed [8:0] start_signed;
@@ -360,7 +358,6 @@ module eye_tracker #(
                   : low_found ? 8'd127 - 8'(low_zone) : 8'(high_zone);
     walk_taps    <= span > 8'(2 * EDGE_MARGIN + WALK_MARGIN) ? 7'(span - 8'(2 * EDGE_MARGIN + WALK_MARGIN))
                                                             : 7'd0;
-    narrow       <= !(low_found && high_found && span < 8'(NARROW_SPAN));
   end
 
   // Aim a sweep's parking tap
@@ -736,7 +733,7 @@ module eye_tracker #(
               zone_above <= !zone_above;
               state      <= TRACK_WALK;
             end else begin
-              if ((above_band || below_band) && narrow) cross_pending <= 1'b1;
+              if (above_band || below_band) cross_pending <= 1'b1;
               state <= TRACK_HOLD;
             end
           end

@@ -30,8 +30,10 @@ verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style \
 
 # Run one seed with each gearbox offset at heavy jitter, zones of about 34
 # taps, and the drift with zones of about 6 taps, as specified, and again
-# with zones of about 34 taps
-runs=("1 +jitter=400" "2 +offset +jitter=400" "3 +drift +jitter=50" "4 +drift +jitter=400")
+# with zones of about 34 taps. Repeat the specified drift with DELAYF taps of
+# 20 and 30 ps, so that a UI spans 104 and 69 taps.
+runs=("1 +jitter=400" "2 +offset +jitter=400" "3 +drift +jitter=50" "4 +drift +jitter=400"
+      "5 +drift +jitter=50 +delayf_tap_ps=20" "6 +drift +jitter=50 +delayf_tap_ps=30")
 [ -n "${RUN_ONLY:-}" ] && runs=("$RUN_ONLY")
 
 # Run the seeds side by side, JOBS at a time
