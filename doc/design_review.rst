@@ -319,10 +319,13 @@ against the requirements and the plan in the same way as the plan itself.
      - major
      - A crossing moves the offset at the zone and sweeps on until three
        frames in a row are good at the new offset, then parks
-       ``EDGE_MARGIN`` taps beyond the first of them. No figure of taps per
-       UI is used.
+       ``EDGE_MARGIN`` taps beyond the first of them, and scans again when
+       they do not come within ``CROSS_LIMIT`` taps. No figure of taps per UI
+       is used, and no measured eye gates the crossing.
      - Link unit test with other tap sizes.
-     - not yet run
+     - passed: drift runs with 20 and 30 ps taps (seeds 5 and 6, commit
+       0e78903); a gate on the measured eye, which assumed 25 ps taps, failed
+       at 30 ps and was removed
    * - G5
      - The field upgrade's wide mode has no syndrome, so neither the sweep nor
        the recognition of a TRACK has an error measure.

@@ -190,11 +190,12 @@ Deviations and weaknesses found:
 - A TRACK misframed from a message body 126 frames or more after the last one
   is still taken, and hides 38 live frames. The spacing count is not cleared by
   a rescan, in the RTL or the model.
-- Zones wider than 12 taps are never crossed, so such a link scans again (about
-  25 us of busy) each time the eye drifts a UI in that direction.
-- The crossing and the walk use no taps-per-UI figure, but other tap sizes than
-  25 ps were not simulated (review row G4). The field upgrade's wide mode has
-  no syndrome for the sweeps and for recognising a TRACK (review row G5).
+- A crossing finds no good frames past a zone much wider than 12 taps, so such
+  a link scans again (about 25 us of busy) each time the eye drifts a UI in
+  that direction.
+- DELAYF taps of 20, 25 and 30 ps were simulated, in the link unit test only.
+  The field upgrade's wide mode has no syndrome for the sweeps and for
+  recognising a TRACK (review row G5).
 - The link unit test bounds a few things that the specification leaves open
   (an excursion of 8 taps outside the band, the busy release time, 4 frames
   around a scan), tests the spacing rule only with clearly early TRACKs, and
