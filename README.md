@@ -87,7 +87,7 @@ commit that produced it.
 | latency spread across 16 links | within 1 UI (2.079 ns) | at most 199 ps in one BX | same |
 | latency after every reset and clock loss | identical | 88.195 to 88.284 UI after the rx, tx and ctrl resets (`resets`), 88.16 to 88.39 UI after two clock losses on each of seeds 105, 205, 305 and 405; the links drain before every stop, so no frame is cut | runs/drain.md |
 | triggers | every BX on all 16 links, no accepted trigger lost | met in all 19 CI cases, including `sequence` (return-link drift of 20 ps/us reversing every 100 us, tracked in the front-ends' tracking gaps with no frame lost) | same |
-| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 129.07 MHz on seed 1 (120.25 required), 127.57 to 129.72 on seeds 2 to 4; rx_clk 129.70 to 140.51; no hold violation | runs/pnr-5, commit c5a117f |
+| every clock met, hold too | committed seed and one of three others | met on all four seeds: tx_clk 130.51 MHz on seed 1 (120.25 required), 122.20 to 132.00 on seeds 2 to 4; rx_clk 149.84 to 169.84; no hold violation | runs/pnr-6, commit 0e78903 |
 | 10,000 resets and clock losses | one latency value | not run; clock loss at all 24 half-UI positions of the BX and a tx delay sweep over one tx_eclk period give one L (88.15 to 88.41 UI) | runs/clock_loss.md, runs/sweep.md |
 | netlist smoke test | passes on the synthesized netlist | `short-orbit` passes on the netlist with the register tap kept, with the same L (88.211 to 88.298 UI) and the same evaluation count as on the RTL | runs/netlist.md, commit e0f1e79 |
 | four-state run (Icarus) | no unknown control output after reset | 35 outputs known from 1 us to 1.6 ms after reset, `bc_clk_mon` from 1,314.6 us, links running from 1,510 us | runs/netlist.md, commit e0f1e79 |
@@ -108,15 +108,15 @@ Missed targets and failing tests:
   (about 240 ps of peak-to-peak jitter); a margin that grows with the zone would
   need longer gaps or gap frames rich in transitions.
 
-- tx_clk closes at 127.6 to 129.7 MHz on the four seeds of runs/pnr-5, a
-  margin of 6 to 8%, down from 18 to 24% in runs/pnr-4 before the return
-  aligner was rewritten. The return-link unit alone reaches 180 to 184 MHz out
-  of context, so the loss comes from placement across the full device; the
-  worst path on every seed is the eye tracker's state decode into its enables.
-  Registering the scan measure's outputs did not help (122.7 to 133.7 MHz). The
-  link block as a whole was not run out of context again (123 MHz before the
-  rewrite). The Ethernet, history and flash units will fill the device towards
-  58%.
+- tx_clk closes at 122.2 to 132.0 MHz on the four seeds of runs/pnr-6, a
+  margin of 1.6% on the worst seed, down from 18 to 24% in runs/pnr-4 before
+  the return aligner was rewritten. The return-link unit alone reaches 180 to
+  184 MHz out of context, so the loss comes from placement across the full
+  device; the worst path on every seed is the eye tracker's state decode.
+  Registering the scan measure's outputs and one-hot states did not help
+  (runs/pnr-5, runs/pnr-6). The link block as a whole was not run out of
+  context again (123 MHz before the rewrite). The Ethernet, history and flash
+  units will fill the device towards 58%.
 - The register bus is idle in the full card's synthesis, so register-dependent
   paths (per-link statistics, slow-control request queues, record buffers) are
   constant-folded and not timed at full size.
