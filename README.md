@@ -73,8 +73,9 @@ cores of a loaded machine, `.ci/run` took 22.6 minutes, against 75 minutes when
 the stages ran one after another (runs/ci_time.md). The run uses 85
 core-minutes, so the 20 minutes aimed at needs a fifth core or a quiet machine:
 from a clean clone of 16bedc3 on this machine with little else running it took
-12.8 minutes, and from a clean clone of 991837b, with a coverage run alongside,
-16.1 minutes (every stage passed, 19 top-level cases).
+12.8 minutes, from a clean clone of 991837b, with a coverage run alongside,
+16.1 minutes, and from a clean clone of b76eef4 12.6 minutes (every stage
+passed, 19 top-level cases).
 
 ## Targets
 
