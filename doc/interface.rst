@@ -311,7 +311,8 @@ Register map
 
 Reset values are those after ``reset_n``. A register in the ctrl block is
 reset by any ctrl reset, a register in the rx or tx block by a reset of its
-own domain. Counters saturate at their maximum.
+own domain. Counters saturate at their maximum. Bits outside a register's
+field must be 0 in a write.
 
 ctrl block
 ~~~~~~~~~~
@@ -395,7 +396,7 @@ ctrl block
      - RW
      - 3564
      - 11:0 orbit length in BX. A value that is not a multiple of 4 or is
-       below 64 is refused. The rx unit sets its own, larger minimum.
+       below 64 is refused. Values below 544 must not be written.
    * - 0x0013
      - HBF_LENGTH
      - RW
@@ -485,7 +486,8 @@ All registers are read-only and live in the tx domain.
      - BREAK_COUNT
      - 0
      - 15:0 times a locked crossing read an entry with a wrong tag or
-       without SYNC.
+       without SYNC. A loss of downlink SYNC unlocks the crossing and may
+       count once.
    * - 0x0202
      - TX_STATE
      - 0x1E

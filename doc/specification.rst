@@ -244,8 +244,10 @@ SYNC        4 consecutive bad frames go to HUNT
 
 In SYNC a frame with a bad CRC is discarded and counted, and the frame after it
 is marked suspect, because the descrambler spreads errors into it. The codes of
-bad and suspect frames are discarded and counted in ``CRC_ERROR_COUNT`` and
-``SUSPECT_COUNT``, and a slot message that contains one is dropped.
+bad and suspect frames are discarded, and a slot message that contains one is
+dropped. Every bad frame judged in SYNC, the fourth included, counts in
+``CRC_ERROR_COUNT`` only, and a good frame that follows a bad one counts in
+``SUSPECT_COUNT``.
 
 Front-end downlink
 ------------------
@@ -442,7 +444,8 @@ reset of its own that would lose codes.
 Upstream
 --------
 
-The upstream pair sends the Hamming frame with this payload:
+The upstream pair sends the Hamming frame with this payload. The upstream frame
+of each tx BX leaves in the same UI as the front-end frames of that BX.
 
 ======= ==================================================================
 Bits    Field
@@ -457,7 +460,10 @@ frame that starts at orbit ``o`` is sent at BX 0 of orbit
 ``o + L_hbf + ACK_WINDOW`` (register, default 2 orbits). Its acknowledge mask
 has bit n set when link n sent an ACK for orbit ``o`` before then, its busy mask
 has bit n set when link n was busy at any BX of the heartbeat frame, and the
-worst buffer level is the highest BUFFER level received in that time.
+worst buffer level is the highest BUFFER level received while the heartbeat
+frame runs. Its orbit field is ``o``. Only links enabled in ``LINK_ENABLE``
+when their ACK or BUFFER message arrives count in the acknowledge mask and the
+worst buffer level.
 
 For the busy mask, link n is busy in a BX when it is enabled in
 ``LINK_ENABLE`` and one of these holds for the last return frame that the card
