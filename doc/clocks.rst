@@ -32,6 +32,17 @@ Clock             Frequency   Source and placement                            Lo
                               primary clock                                   of the MAC
 ================  ==========  ==============================================  =====================================
 
+The constraint file gives every clock a FREQUENCY at or above the frequency
+that it runs at, rounded up to 0.01 MHz (240.48 MHz for the 240.474 MHz edge
+clocks, six times the 40.079 MHz bunch clock). ``scripts/check_constraints.py``
+holds the constraint file, and ``scripts/check_pnr.py`` the target of every
+clock in nextpnr's timing report, against one table of required frequencies in
+``scripts/clock_requirements.py``. Both files give frequencies to 0.01 MHz, so
+a figure up to 0.005 MHz below its requirement is taken as rounded and passes,
+and any lower figure fails. The routed check also fails when ``rx_clk``,
+``tx_clk``, ``ctrl_clk``, ``eth_tx_clk`` or ``rgmii_rxc`` is missing from the
+timing report, since these clock fabric logic.
+
 PLL_TX is locked at the upper-left site (``X1/Y4/EHXPLL_UL``), because only
 the upper-left and lower-left PLLs reach the left-side edge-clock inputs that
 feed ECLKBRIDGECS1. The upper-right PLL stays free for a right-side PLL_TX.

@@ -42,10 +42,10 @@ wait
 status=0
 for seed in $seeds; do
   log=$out/pnr_$seed.log
-  if ! python3 scripts/check_pnr.py --log "$log" --report "$out/report_$seed.json" > "$out/summary_$seed.txt"; then
+  if ! python3 scripts/check_pnr.py --log "$log" --report "$out/report_$seed.json" --every-clock "$freq" > "$out/summary_$seed.txt"; then
     status=1
   fi
-  echo "unit_timing: seed $seed: $(grep -E '(PASS|FAIL)$' "$out/summary_$seed.txt" | awk '{print $1, $2, "MHz", $4}' | paste -sd ';')"
+  echo "unit_timing: seed $seed: $(grep -E '(PASS|FAIL)$' "$out/summary_$seed.txt" | awk '{print $1, $2, "MHz", $NF}' | paste -sd ';')"
   grep -E '^check_pnr: (missing|no|the log)' "$out/summary_$seed.txt" | sed 's/^/unit_timing:   /'
 
   # Take the worst path after routing: its first source, last sink and levels

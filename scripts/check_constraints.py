@@ -6,15 +6,11 @@ import os
 import re
 import sys
 
+from clock_requirements import CLOCKS, below
+
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA756"
 LVDS_BANKS = {2, 3, 6, 7}
-
-# Clocks that must carry a FREQUENCY constraint, by port or by net
-CLOCK_PORTS = {"onu_clk": 240.47, "osc_25m": 25.0, "rgmii_rxc": 125.0}
-CLOCK_NETS = {"rx_eclk": 240.47, "rx_clk": 120.24, "tx_eclk": 240.47,
-              "tx_clk": 120.24, "bc_clk": 40.08, "ctrl_clk": 50.0,
-              "eth_tx_clk": 125.0, "hold_clk": 240.47}
 
 
 def fail(errors, msg):
@@ -149,20 +145,19 @@ def main():
         if bel != expected:
             fail(errors, f"IOLOGIC at {bel}: port {port} is on ball {site}, whose I/O logic is {expected}")
 
-    for name, mhz in CLOCK_PORTS.items():
-        if name not in freq_port:
-            fail(errors, f"clock port {name}: no FREQUENCY")
-        elif abs(freq_port[name] - mhz) > 0.01 * mhz:
-            fail(errors, f"clock port {name}: FREQUENCY {freq_port[name]} MHz, expected {mhz}")
-    for name, mhz in CLOCK_NETS.items():
-        if name not in freq_net:
-            fail(errors, f"clock net {name}: no FREQUENCY")
-        elif abs(freq_net[name] - mhz) > 0.01 * mhz:
-            fail(errors, f"clock net {name}: FREQUENCY {freq_net[name]} MHz, expected {mhz}")
+    # Every clock at or above its required frequency
+    for name, kind, required, _ in CLOCKS:
+        written = (freq_port if kind == "PORT" else freq_net).get(name)
+        if written is None:
+            fail(errors, f"clock {kind.lower()} {name}: no FREQUENCY")
+        elif below(written, required):
+            fail(errors, f"clock {kind.lower()} {name}: FREQUENCY {written:g} MHz, below the required {required:.4f} MHz")
+        else:
+            print(f"  ok   clock {kind.lower()} {name}: FREQUENCY {written:g} MHz, required {required:.4f} MHz")
 
     checked = sum(w for _, w in ports.values())
     print(f"check_constraints: {checked} port bits, {len(io_cells)} packed I/O cells, "
-          f"{len(CLOCK_PORTS) + len(CLOCK_NETS)} clocks checked, {len(errors)} errors")
+          f"{len(CLOCKS)} clocks checked, {len(errors)} errors")
     sys.exit(1 if errors else 0)
 
 

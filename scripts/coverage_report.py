@@ -18,9 +18,11 @@ def fail(message):
 
 def case_labels(path):
     labels = []
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         words = line.split()
         if words and not words[0].startswith("#"):
+            if words[0] in labels:
+                fail(f"{path}:{number}: label {words[0]} is repeated")
             labels.append(words[0])
     if not labels:
         fail(f"no cases in {path}")

@@ -51,6 +51,21 @@ fi
 expect 2 gate_stopped_clean gate $cases/gate_stopped_clean.out 1
 expect 2 gate_no_count gate $cases/gate_no_count.out 1
 
+# Refuse a case list that repeats a label before anything runs, and pass the committed lists
+echo "testbench case lists"
+for set in ci release planted; do
+  expect 0 cases_$set bash tb/run.sh --set $set --check-cases
+done
+expect 1 cases_repeated_label bash tb/run.sh --cases $cases/repeated_label.txt --check-cases
+expect_text cases_repeated_named "label stalls-long is repeated in .* \(lines 2 and 4\)" "$work/cases_repeated_label.out"
+
+# Point the full run at no RTL, so that a runner that misses the label stops before any build
+expect 1 cases_repeated_run bash tb/run.sh --cases $cases/repeated_label.txt --build "$work/runner" --rtl "$work/no_rtl"
+expect_text cases_repeated_run_refused "nothing run, since .* repeats a label" "$work/cases_repeated_run.out"
+if [ -e "$work/runner" ]; then
+  failed=$((failed + 1)); echo "  FAIL cases_repeated_run: the runner made its build folder before refusing the list"
+fi
+
 # Write Verilator coverage files from the point lists
 coverage_file() {
   printf '# SystemC::Coverage-3\n'
@@ -82,6 +97,9 @@ expect 1 coverage_low report "$data/low"
 expect_text coverage_low_gap "^ +7  +count <= count;" "$data/low/report.md"
 expect 2 coverage_missing report "$data/missing"
 expect 2 coverage_toggle report "$data/toggle"
+expect 2 coverage_repeated_label python3 scripts/coverage_report.py --cases $cases/repeated_label.txt --root $cases/coverage \
+  --data "$data/good" --output "$data/good/repeated.md"
+expect_text coverage_repeated_named "repeated_label.txt:4: label stalls-long is repeated" "$work/coverage_repeated_label.out"
 expect 2 coverage_unparsed python3 -c "import sys; sys.path.insert(0, 'scripts'); import coverage_report; coverage_report.parse_info('$cases/coverage/unparsed.info')"
 expect 2 coverage_no_tool env PATH=/nonexistent "$(python3 -c "import sys; print(sys.executable)")" scripts/coverage_report.py --cases $cases/coverage/cases.txt \
   --root $cases/coverage --data "$data/good" --output "$data/good/report.md"

@@ -7,6 +7,8 @@ build=$root/build/tb
 model=""
 model_ready=0
 set_name=ci
+cases=""
+check_cases=0
 jobs=4
 build_jobs=""
 only=""
@@ -29,6 +31,8 @@ while [ $# -gt 0 ]; do
     --model) model=$2; shift 2 ;;
     --model-ready) model_ready=1; shift ;;
     --set) set_name=$2; shift 2 ;;
+    --cases) cases=$2; shift 2 ;;
+    --check-cases) check_cases=1; shift ;;
     --jobs) jobs=$2; shift 2 ;;
     --build-jobs) build_jobs=$2; shift 2 ;;
     --only) only=$2; shift 2 ;;
@@ -47,17 +51,51 @@ while [ $# -gt 0 ]; do
   esac
 done
 
+cases=${cases:-$root/tests/cases/tb/$set_name.txt}
+
+# Read the case list and refuse a repeated label before anything runs,
+# because each case's files are named after its label
+labels=()
+declare -A case_args=() case_line=()
+if [ $build_only -eq 0 ]; then
+  [ -f "$cases" ] || { echo "run.sh: no case list $cases" >&2; echo "0 passed, 1 failed"; exit 1; }
+  repeated=0
+  line=0
+  while read -r label arguments || [ -n "$label" ]; do
+    line=$((line + 1))
+    case $label in ''|'#'*) continue ;; esac
+    if [ -n "${case_line[$label]+set}" ]; then
+      echo "run.sh: label $label is repeated in $cases (lines ${case_line[$label]} and $line)" >&2
+      repeated=$((repeated + 1))
+      continue
+    fi
+    case_line[$label]=$line
+    case_args[$label]=$arguments
+    if [ -z "$only" ] || [[ $label == $only* ]]; then
+      labels+=("$label")
+    fi
+  done < "$cases"
+  if [ $repeated -gt 0 ]; then
+    echo "run.sh: nothing run, since $cases repeats a label; give every case its own" >&2
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  [ ${#labels[@]} -gt 0 ] || { echo "run.sh: no case selected"; echo "0 passed, 1 failed"; exit 1; }
+  if [ $check_cases -eq 1 ]; then
+    echo "run.sh: ${#case_line[@]} cases in $cases, every label unique"
+    exit 0
+  fi
+fi
+
 mkdir -p "$build"
 build=$(cd "$build" && pwd)
 model=${model:-$build/model}
 mkdir -p "$model"
 model=$(cd "$model" && pwd)
-cases=$root/tests/cases/tb/$set_name.txt
 
 for tool in verilator cmake g++ make stdbuf; do
   command -v $tool >/dev/null || { echo "run.sh: $tool not found" >&2; echo "0 passed, 1 failed"; exit 1; }
 done
-[ -f "$cases" ] || [ $build_only -eq 1 ] || { echo "run.sh: no case list $cases" >&2; echo "0 passed, 1 failed"; exit 1; }
 [ -f "$rtl_dir/ttc_top.sv" ] || { echo "run.sh: $rtl_dir/ttc_top.sv not found" >&2; echo "0 passed, 1 failed"; exit 1; }
 if [ -n "$stop_list" ] && [ ! -f "$stop_list" ]; then
   echo "run.sh: no known-failure list $stop_list" >&2
@@ -127,15 +165,10 @@ echo "== built in $((SECONDS - build_start)) s${params[*]:+ with ${params[*]}}"
 mkdir -p "$build/logs"
 rm -f "$build"/logs/*.log "$build"/logs/*.status "$build"/logs/*.args "$build"/logs/*.pid "$build"/logs/*.dat \
   "$build/logs/stop"
-labels=()
-while read -r label arguments; do
-  case $label in ''|'#'*) continue ;; esac
-  if [ -n "$only" ] && [[ $label != $only* ]]; then continue; fi
-  labels+=("$label")
-  printf '%s\n' "$arguments" > "$build/logs/$label.args"
-done < "$cases"
-[ ${#labels[@]} -gt 0 ] || { echo "run.sh: no case selected"; echo "0 passed, 1 failed"; exit 1; }
-echo "== ${#labels[@]} cases from $set_name, $jobs at a time"
+for label in "${labels[@]}"; do
+  printf '%s\n' "${case_args[$label]}" > "$build/logs/$label.args"
+done
+echo "== ${#labels[@]} cases from $(basename "$cases" .txt), $jobs at a time"
 
 # Labels whose failure does not stop the run
 known=" "

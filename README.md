@@ -40,8 +40,8 @@ under `/var/cache` so that tool outputs stay out of the checkout.
 | stage of `make ci` | what it does |
 |---|---|
 | lint | Verilator `--lint-only -Wall` and Yosys read_slang of the whole top level |
-| constraints-check | every port placed on a bonded ball with its I/O standard, LVDS on true pads of the left and right banks, the phase sampler's I/O cell on the `onu_clk` ball, every clock with a frequency; the report checks are first shown to fail on bad inputs |
-| script-tests | the testbench gate, the coverage report and the planted-fault skip, each on good and bad inputs |
+| constraints-check | every port placed on a bonded ball with its I/O standard, LVDS on true pads of the left and right banks, the phase sampler's I/O cell on the `onu_clk` ball, every clock constrained at or above its required frequency (doc/clocks.rst); the report checks are first shown to fail on bad inputs, among them a `tx_clk` at 119.1 MHz in the constraint file and in nextpnr's log |
+| script-tests | the testbench gate, the testbench case lists (a repeated label is refused), the coverage report, the planted-fault skip, the flash image generator and the long run, each on good and bad inputs |
 | model-test | the C++ reference model's unit tests (CTest) |
 | prims-test | the primitive models' tests, Verilator and Icarus |
 | unit-test | unit testbenches of the downlink unit, the link block and the Ethernet unit, and the test of the flash and dual-boot models |
@@ -54,7 +54,7 @@ Other targets run outside CI:
 | command | what it does |
 |---|---|
 | `make model` | the Murphi models of the slow-control transaction protocol (about 15 minutes) |
-| `make pnr SEED=n` | full-size place and route on one seed, with the timing summary, clock-tree report and placement picture |
+| `make pnr SEED=n` | full-size place and route on one seed, with the timing summary (every clock judged against its required frequency), clock-tree report and placement picture |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make coverage` | line coverage of the RTL from the CI set, per file and in total, in `build/coverage/report.md`; the primitive models are listed but not counted |
 | `make four-state` | Icarus four-state run of the synthesized card netlist for 1.6 ms after reset, failing on any unknown output; a planted uninitialised register is shown to fail first (about an hour) |
@@ -156,6 +156,11 @@ Missed targets and failing tests:
   eth_tx reset, both testbench faults against the specification; it passes on
   the testbench of 8e182b8. The other release cases of this round ran once,
   on the commits the targets name, not on the final commit.
+- The release set has not been run in full on one commit. Its cases
+  `stalls-disabled-links` (200 orbits with links 0 and 15 disabled) and
+  `short-orbit-548` (100 orbits of 548 BX, the shortest legal orbit that is
+  not a whole number of slot rounds) passed on the RTL of d5ea127, with L
+  from 88.212 to 88.347 UI.
 - Seed 4 of the link unit test fails and is listed in `tests/unit/links/run.sh`,
   which requires it to keep failing. With about 400 ps of transition jitter
   (zones of about 34 taps) and 20 ps/us of drift, a sweep sees the soft zone
