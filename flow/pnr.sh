@@ -12,7 +12,8 @@ echo "pnr: seed $seed into $out ($(date -u +%H:%M:%S))"
 start=$(date +%s)
 PROBE_REPORT="$out/clock_tree.txt" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$json" --lpf constraints/ttc_top.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
+  --pre-place flow/floorplan.py \
   --textcfg "$out/ttc_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" \
