@@ -330,7 +330,10 @@ uint16_t HostEndpoint::send(const std::vector<ttc::eth::protocol::Request>& requ
 
 uint16_t HostEndpoint::send_raw(const Bytes& payload)
 {
-    uint16_t sequence = payload.size() >= 6 ? static_cast<uint16_t>(payload[4] << 8 | payload[5]) : 0;
+    // Keyed by the sequence number the card must repeat, 0 for a byte the payload does not hold
+    uint16_t sequence = 0;
+    if (payload.size() >= 5) sequence = static_cast<uint16_t>(payload[4] << 8);
+    if (payload.size() >= 6) sequence = static_cast<uint16_t>(sequence | payload[5]);
     payloads_[sequence] = payload;
     DatagramResult& result = results_[sequence];
     result = DatagramResult();
@@ -440,6 +443,7 @@ const DatagramResult* HostEndpoint::result(uint16_t sequence) const
 void HostEndpoint::reply(double when, const ttc::eth::ParsedFrame& frame)
 {
     std::optional<ttc::eth::protocol::ReplyDatagram> header = ttc::eth::protocol::reply_header(frame.udp_payload);
+    if (header) headers_.push_back({when, *header});
     if (!header || !results_.count(header->sequence)) {
         ++unexpected_;
         return;

@@ -250,6 +250,8 @@ public:
     // Replies that reached the host for a sequence number, RETRY_LATER included
     int replies_to(uint16_t sequence) const;
     uint64_t unexpected() const { return unexpected_; }
+    // Header of every reply that reached the endpoint, whatever its sequence number
+    const std::vector<std::pair<double, ttc::eth::protocol::ReplyDatagram>>& reply_headers() const { return headers_; }
 
     void reply(double when, const ttc::eth::ParsedFrame& frame);
 
@@ -280,6 +282,7 @@ private:
     std::map<uint16_t, int> reply_counts_;
     uint64_t replies_ = 0;
     uint64_t unexpected_ = 0;
+    std::vector<std::pair<double, ttc::eth::protocol::ReplyDatagram>> headers_;
 };
 
 // The hosts behind one PHY: endpoints, ARP and ping, and the reference model

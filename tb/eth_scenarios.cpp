@@ -277,6 +277,58 @@ int check_history(Testbench& bench, uint32_t first_slot, int slots, int& compare
     return valid;
 }
 
+// Datagrams cut inside the header at every length, each from an endpoint of its own
+void header_cuts(Testbench& bench)
+{
+    const ttc::eth::Bytes header = {0x54, 0x54, 0x01, 0x01, 0x12, 0x34, 0x00, 0x00};
+    std::optional<uint32_t> before;
+    const DatagramResult* counted = bench.exchange(bench.endpoint(0), {protocol::reg_read(0x044f)});
+    if (all_ok(bench, counted, "MALFORMED_COUNT read")) before = first_word(counted, 0);
+
+    for (std::size_t length = 1; length <= header.size(); ++length) {
+        HostEndpoint& host = bench.endpoint(1, static_cast<int>(length));
+        ttc::eth::Bytes payload(header.begin(), header.begin() + static_cast<std::ptrdiff_t>(length));
+        std::string bytes;
+        for (uint8_t byte : payload) {
+            char text[4];
+            std::snprintf(text, sizeof text, " %02x", byte);
+            bytes += text;
+        }
+
+        // The answer repeats the count and sequence number as received, 0 for a byte that is missing
+        unsigned count = length > 3 ? header[3] : 0;
+        unsigned sequence = (length > 4 ? header[4] << 8 : 0) | (length > 5 ? header[5] : 0);
+        std::size_t seen = host.reply_headers().size();
+        host.send_raw(payload);
+        double limit = bench.now() + 40 * kMicrosecond;
+        while (host.reply_headers().size() == seen && bench.now() < limit && !bench.timed_out()) bench.run_for(kMicrosecond);
+        if (host.reply_headers().size() == seen) {
+            bench.expect(false, std::to_string(length) + "-byte datagram" + bytes + " got no answer, expected MALFORMED");
+            continue;
+        }
+        const protocol::ReplyDatagram& answer = host.reply_headers()[seen].second;
+        char text[400];
+        std::snprintf(text, sizeof text,
+                      "%zu-byte datagram%s answered %s with count %u and sequence 0x%04x, expected MALFORMED with "
+                      "count %u and sequence 0x%04x: a MALFORMED answer repeats the count and sequence number as "
+                      "received, with 0 for a byte that a short datagram did not hold (register protocol, Request "
+                      "execution)",
+                      length, bytes.c_str(), protocol::header_status_name(answer.status), answer.count, answer.sequence,
+                      count, sequence);
+        std::printf("  %zu-byte datagram%s: %s, count %u, sequence 0x%04x\n", length, bytes.c_str(),
+                    protocol::header_status_name(answer.status), answer.count, answer.sequence);
+        bench.expect(answer.status == 2 && answer.count == count && answer.sequence == sequence, text);
+    }
+
+    const DatagramResult* after = bench.exchange(bench.endpoint(0), {protocol::reg_read(0x044f)});
+    if (before && all_ok(bench, after, "MALFORMED_COUNT read")) {
+        uint32_t grown = first_word(after, 0) - *before;
+        std::printf("  MALFORMED_COUNT grew by %u\n", grown);
+        bench.expect(grown == header.size(), "MALFORMED_COUNT grew by " + std::to_string(grown) + " for " +
+                                                 std::to_string(header.size()) + " MALFORMED answers");
+    }
+}
+
 }  // namespace
 
 // CI: registers, ARP and ping, a lost reply, the fifth endpoint, the history
@@ -463,7 +515,7 @@ void ethernet(Testbench& bench)
     bench.expect(counts.malformed == 2, "two MALFORMED answers");
 }
 
-// Planted cases: the port alone, before the links are up
+// The port alone, before the links are up, for the planted cases and the datagrams cut inside the header
 void eth_quick(Testbench& bench)
 {
     bench.power_on_reset(0.5e6);
@@ -477,6 +529,10 @@ void eth_quick(Testbench& bench)
            "reads");
     all_ok(bench, bench.exchange(a, {protocol::reg_write(0x0014, 128), protocol::reg_read(0x0014)}), "write");
     bench.expect(bench.hosts.arp_replies() == 1 && bench.hosts.echo_replies() == 1, "ARP and echo replies");
+    if (bench.options.number("header_cuts", 0) != 0) {
+        std::printf("  datagrams cut inside the header\n");
+        header_cuts(bench);
+    }
     std::printf("  %llu frames from the card, worst rgmii_txc setup %.0f ps and hold %.0f ps\n",
                 static_cast<unsigned long long>(bench.eth_model.counts().frames), bench.rgmii_out.worst_setup(),
                 bench.rgmii_out.worst_hold());
@@ -999,6 +1055,186 @@ void access_in_resets(Testbench& bench)
     bench.eth_model.registers().available("rx", bench.now());
     bench.eth_model.registers().available("tx", bench.now());
     all_ok(bench, bench.exchange(a, {protocol::reg_read(0x0000), protocol::reg_read(0x1002)}), "access after the return");
+}
+
+namespace {
+
+// Reads of one front-end register, one datagram after another
+struct LinkPoll {
+    bool active = true;
+    std::optional<uint16_t> pending;
+    uint32_t sent = 0;
+    double last_ok = -1;         // reply of the latest read that ended OK
+    uint32_t last_data = 0;
+    std::map<std::string, int> outcomes;
+};
+
+// LINK_ERROR_COUNT of every link, over Ethernet
+void check_link_errors(Testbench& bench, const std::string& when)
+{
+    std::vector<Request> reads;
+    for (int link = 0; link < kLinks; ++link) reads.push_back(protocol::reg_read(0x0460 + static_cast<uint32_t>(link)));
+    const DatagramResult* result = bench.exchange(bench.endpoint(2), reads);
+    if (!all_ok(bench, result, "LINK_ERROR_COUNT read")) return;
+    std::string counts;
+    bool clear = true;
+    for (int link = 0; link < kLinks; ++link) {
+        uint32_t count = first_word(result, static_cast<std::size_t>(link));
+        counts += " " + std::to_string(count);
+        clear &= count == 0;
+    }
+    std::printf("  LINK_ERROR_COUNT %s:%s\n", when.c_str(), counts.c_str());
+    if (!clear)
+        bench.checker.fail(bench.now(), "link errors",
+                           "LINK_ERROR_COUNT of links 0 to 15 reads" + counts + " " + when +
+                               ": a front-end that follows the rules never causes a count (register protocol, "
+                               "Front-end links)");
+}
+
+}  // namespace
+
+// Front-end reads across every link start: bring-up, a tx reset and the return from holdover
+void link_start(Testbench& bench)
+{
+    int link = static_cast<int>(bench.options.number("poll_link", 3));
+    uint16_t address = static_cast<uint16_t>(bench.options.number("poll_address", 1));
+
+    // Give every front-end register a value of its own, so that data 0 from a stale reply cannot pass
+    constexpr uint16_t kRegisters = 64;
+    for (int each = 0; each < kLinks; ++each)
+        for (uint16_t offset = 0; offset < kRegisters; ++offset)
+            bench.front_ends[static_cast<std::size_t>(each)]->write_register(
+                static_cast<uint16_t>(address + offset),
+                0xfe000000u | static_cast<uint32_t>(each) << 16 | static_cast<uint16_t>(address + offset));
+    ttc::FrontEndModel& polled = *bench.front_ends[static_cast<std::size_t>(link)];
+
+    // While a link is down a read ends UNAVAILABLE, and one lost in a reset or holdover TIMEOUT
+    bench.eth_model.set_link_statuses(link, static_cast<ttc::eth::StatusSet>(
+                                                ttc::eth::status_bit(protocol::Status::Timeout) |
+                                                ttc::eth::status_bit(protocol::Status::Reset) |
+                                                ttc::eth::status_bit(protocol::Status::Unavailable)));
+
+    // Every SYNC that reaches a front-end
+    auto syncs = std::make_shared<std::vector<std::vector<double>>>(kLinks);
+    for (int each = 0; each < kLinks; ++each)
+        bench.front_ends[static_cast<std::size_t>(each)]->on_request = [&bench, syncs, each](
+                                                                           const ttc::FrontEndMessage& message, bool lost) {
+            if (!lost && message.operation == 3) (*syncs)[static_cast<std::size_t>(each)].push_back(bench.now());
+        };
+
+    // Poll FE_READ from the end of the quarantine on; every read that ends OK must carry the front-end's data
+    auto poll = std::make_shared<LinkPoll>();
+    HostEndpoint& poller = bench.endpoint(1);
+    std::printf("  FE_READ of 0x%04x to 0x%04x on link %d in turn, polled from the end of the quarantine on\n", address,
+                address + kRegisters - 1, link);
+    repeat_every(bench, kMicrosecond, poll->active, [&bench, &poller, &polled, poll, link, address] {
+        double open = bench.eth_tx_release() + bench.eth_lifetime() + 4 * kMicrosecond;
+        if (bench.eth_tx_release() < 0 || bench.now() < open || !poller.idle()) return;
+        const DatagramResult* result = poll->pending ? poller.result(*poll->pending) : nullptr;
+        if (result && result->done) {
+            bool answered = !result->gave_up && result->header == 0 && !result->reply.replies.empty();
+            uint8_t status = answered ? result->reply.replies[0].status : 0xff;
+            poll->outcomes[answered ? protocol::status_name(status) : "no reply"]++;
+            if (status == 0) {
+                uint16_t read = static_cast<uint16_t>(result->requests[0].address);
+                uint32_t data = result->reply.replies[0].data.empty() ? 0 : result->reply.replies[0].data[0];
+                uint32_t held = polled.read_register(read);
+                poll->last_ok = result->answered;
+                poll->last_data = data;
+                if (data != held) {
+                    char text[360];
+                    std::snprintf(text, sizeof text,
+                                  "FE_READ of 0x%04x on link %d sent at %.3f us and answered at %.3f us ended OK with "
+                                  "data 0x%08x, but the front-end held 0x%08x from before it was sent: a reply "
+                                  "completes only the request whose sequence number it carries (register protocol, "
+                                  "Front-end links)",
+                                  read, link, result->first_sent * 1e-6, result->answered * 1e-6, data, held);
+                    bench.checker.fail(bench.now(), "front-end read data", text);
+                }
+            }
+        }
+
+        // A new value before every read, so that a reply of an earlier read shows in its data. The
+        // registers are read in turn, so that the ledger cannot match a read that ended TIMEOUT
+        // without executing to the next read's execution.
+        ++poll->sent;
+        uint16_t next = static_cast<uint16_t>(address + poll->sent % kRegisters);
+        polled.write_register(next, 0xfe000000u | static_cast<uint32_t>(link) << 16 | (poll->sent & 0xffffu));
+        poll->pending = poller.send({protocol::fe_read(link, next)});
+    });
+
+    // A sender repeats a SYNC only when its timer of 20 us runs out. A SYNC's way to the front-end varies by
+    // less than 5 us (the wait for a TIMING message, the message, the crossing and the sequencer's turn), so
+    // two SYNCs reach a front-end at least 15 us apart.
+    constexpr double kSyncSpacing = 15 * kMicrosecond;
+    std::vector<std::size_t> judged(kLinks, 0);
+    auto judge = [&](const std::string& name, double started, bool bring_up) {
+        std::printf("== %s: links started at %.3f us\n", name.c_str(), started * 1e-6);
+        double limit = bench.now() + bench.options.number("poll_timeout_us", 3000) * kMicrosecond;
+        while (poll->last_ok < started && bench.now() < limit && !bench.timed_out()) bench.run_for(2 * kMicrosecond);
+        bench.expect(poll->last_ok >= started, "no FE_READ on link " + std::to_string(link) + " ended OK after the " +
+                                                   name);
+        std::printf("  FE_READ on link %d ended OK at %.3f us with 0x%08x; outcomes so far:", link,
+                    poll->last_ok * 1e-6, poll->last_data);
+        for (const auto& [outcome, count] : poll->outcomes) std::printf(" %s %d", outcome.c_str(), count);
+        std::printf("\n");
+
+        // Replies still on their way arrive within two link timer periods
+        bench.run_for(50 * kMicrosecond);
+        check_link_errors(bench, "after the " + name);
+
+        std::string counts;
+        for (int each = 0; each < kLinks; ++each) {
+            const std::vector<double>& seen = (*syncs)[static_cast<std::size_t>(each)];
+            std::size_t& from = judged[static_cast<std::size_t>(each)];
+            int since = 0;
+            for (double when : seen) since += when >= started;
+            counts += " " + std::to_string(since);
+            if (bring_up && seen.empty())
+                bench.checker.fail(bench.now(), "SYNC",
+                                   "link " + std::to_string(each) + ": no SYNC reached the front-end at the " + name);
+            for (std::size_t i = std::max<std::size_t>(from, 1); i < seen.size(); ++i) {
+                if (seen[i] - seen[i - 1] >= kSyncSpacing) continue;
+                char text[320];
+                std::snprintf(text, sizeof text,
+                              "link %d: SYNCs reached the front-end at %.3f and %.3f us, %.1f us apart: a SYNC is sent "
+                              "again only when the 20 us link timer runs out, which is longer than the worst round "
+                              "trip (register protocol, Front-end links)",
+                              each, seen[i - 1] * 1e-6, seen[i] * 1e-6, (seen[i] - seen[i - 1]) * 1e-6);
+                bench.checker.fail(bench.now(), "SYNC", text);
+                break;
+            }
+            from = seen.size();
+        }
+        std::printf("  SYNCs per link since the links started:%s\n", counts.c_str());
+    };
+
+    // Bring-up
+    if (!start_card(bench)) return;
+    ResetWatch* tx = bench.reset_watch("tx");
+    if (!tx || !tx->valid()) {
+        bench.expect(false, "no way to watch the tx reset");
+        return;
+    }
+    judge("bring-up", tx->last_release(), true);
+
+    // tx resets, each a link start of its own
+    int tx_resets = static_cast<int>(bench.options.number("tx_resets", 3));
+    for (int reset = 1; reset <= tx_resets; ++reset) {
+        if (!reset_domain(bench, "tx")) return;
+        judge("tx reset " + std::to_string(reset), tx->last_release(), false);
+    }
+
+    // Clock loss, holdover and the return
+    uint32_t holdovers = 0;
+    bench.expect(bench.read_register("HOLDOVER_COUNT", holdovers), "HOLDOVER_COUNT read");
+    int position = static_cast<int>(bench.options.number("loss_position", 7));
+    if (!lose_clock(bench, 1, position, holdovers + 1)) return;
+    judge("return from holdover", tx->last_release(), false);
+
+    poll->active = false;
+    bench.eth_settle(20 * bench.eth_lifetime());
+    for (auto& front_end : bench.front_ends) front_end->on_request = nullptr;
 }
 
 }  // namespace tb

@@ -14,6 +14,8 @@
 
 namespace tb {
 
+namespace protocol = ttc::eth::protocol;
+
 namespace {
 
 constexpr double kMicrosecond = 1e6;
@@ -357,6 +359,8 @@ bool can_reset(Testbench& bench, const std::string& domain)
     return false;
 }
 
+}  // namespace
+
 // Reset one domain alone in traffic, with accesses while it is held and in
 // the first cycle after it; false when the card does not get ready again
 bool reset_domain(Testbench& bench, const std::string& domain)
@@ -434,6 +438,8 @@ bool reset_domain(Testbench& bench, const std::string& domain)
     return true;
 }
 
+namespace {
+
 // 4: each domain's reset alone in mid-traffic, with an access right after it
 void resets(Testbench& bench)
 {
@@ -459,6 +465,8 @@ void resets(Testbench& bench)
     }
     check_delivery(bench);
 }
+
+}  // namespace
 
 // Stop the recovered clock at a half-UI position of the BX with user codes
 // in flight, check holdover and bring the clock back at a new phase; false
@@ -523,6 +531,8 @@ bool lose_clock(Testbench& bench, int number, int position, uint32_t expected_ho
     bench.checker.close_window(window, bench.now());
     return true;
 }
+
+namespace {
 
 // 5: recovered clock lost at a phase of the BX and brought back
 void clock_loss(Testbench& bench)
@@ -797,13 +807,51 @@ struct FieldLoad {
     bool flip_pending = false;
     int flipped = -1;
 
+    // The updater's registers through the tap, or through the register protocol
+    bool ethernet = false;
+    uint8_t last_status = 0;
+
     explicit FieldLoad(Testbench& test) : bench(test) {}
 
     uint32_t pages() const { return static_cast<uint32_t>((image.size() + SpiFlash::kPage - 1) / SpiFlash::kPage); }
 
+    // One datagram of register accesses, each answered as a tap access with its status kept
+    std::vector<RegisterPort::Result> exchange(const std::vector<protocol::Request>& requests,
+                                               std::vector<uint8_t>* statuses = nullptr)
+    {
+        // A page of 64 accesses outlasts the default retry timeout, and no reply is lost here, so the
+        // host waits longer than the shortened repeat lifetime
+        HostEndpoint& host = bench.endpoint(0);
+        HostSettings patient;
+        patient.retry_timeout = 1000 * kMicrosecond;
+        patient.give_up = 4000 * kMicrosecond;
+        host.set_settings(patient);
+        const DatagramResult* reply = bench.exchange(host, requests);
+        bool answered = reply && reply->done && !reply->gave_up && reply->header == 0 &&
+                        reply->reply.replies.size() == requests.size();
+        bench.expect(answered, "no ACCEPTED reply to a datagram of " + std::to_string(requests.size()) +
+                                   " updater accesses");
+        std::vector<RegisterPort::Result> results(requests.size());
+        if (statuses) statuses->assign(requests.size(), 0xff);
+        for (std::size_t i = 0; i < requests.size(); ++i) {
+            results[i].start = reply ? reply->first_sent : bench.now();
+            results[i].end = reply ? reply->answered : bench.now();
+            if (!answered) continue;
+            const protocol::Reply& one = reply->reply.replies[i];
+            results[i].done = true;
+            results[i].error = one.status != 0;
+            results[i].data = one.data.empty() ? 0 : one.data[0];
+            last_status = one.status;
+            if (statuses) (*statuses)[i] = one.status;
+        }
+        return results;
+    }
+
     RegisterPort::Result access(bool write, const std::string& name, uint32_t value = 0, uint32_t offset = 0)
     {
-        return bench.access(write, bench.register_address(name) + offset, value);
+        uint32_t address = bench.register_address(name) + offset;
+        if (!ethernet) return bench.access(write, address, value);
+        return exchange({write ? protocol::reg_write(address, value) : protocol::reg_read(address)})[0];
     }
 
     bool accepted(const std::string& name, uint32_t value, uint32_t offset = 0)
@@ -812,10 +860,114 @@ struct FieldLoad {
         return result.done && !result.error;
     }
 
+    // Over Ethernet a refusal is the status REFUSED, not a time-out
     bool refused(const std::string& name, uint32_t value)
     {
         RegisterPort::Result result = access(true, name, value);
-        return result.done && result.error;
+        return result.done && result.error && (!ethernet || last_status == 5);
+    }
+
+    // Wait for the eth domains to leave the reset of the last configuration, then for the quarantine
+    void wait_ethernet(double since)
+    {
+        ResetWatch* watch = bench.reset_watch("eth_tx");
+        double limit = bench.now() + 1000 * kMicrosecond;
+        while (watch && watch->valid() && (watch->asserted() || watch->last_release() < since) &&
+               bench.now() < limit && !bench.timed_out())
+            bench.run_for(kMicrosecond);
+        bench.expect(watch && watch->valid() && !watch->asserted() && watch->last_release() >= since,
+                     "the eth_tx domain did not leave reset within 1 ms");
+        bench.eth_wait_quarantine();
+    }
+
+    // The updater answers REG_READ over Ethernet as it answers the tap
+    bool reachable_over_ethernet()
+    {
+        wait_ethernet(bench.boots.empty() ? 0 : bench.boots.back().when);
+        const char* names[] = {"FLASH_ADDRESS", "FLASH_STATUS", "FLASH_LENGTH", "FLASH_EXPECTED_CRC",
+                               "FLASH_CRC", "IMAGE_ID", "FLASH_BUFFER"};
+        std::vector<protocol::Request> reads;
+        std::vector<std::string> labels;
+        std::vector<uint32_t> tap;
+        for (const char* name : names) {
+            for (uint32_t offset : {0u, 63u}) {
+                if (offset != 0 && std::string(name) != "FLASH_BUFFER") continue;
+                uint32_t address = bench.register_address(name) + offset;
+                RegisterPort::Result direct = bench.access(false, address, 0);
+                bench.expect(direct.done && !direct.error, std::string(name) + " read through the tap");
+                reads.push_back(protocol::reg_read(address));
+                tap.push_back(direct.data);
+                char label[64];
+                std::snprintf(label, sizeof label, "%s%s (0x%04x)", name, offset ? " word 63" : "", address);
+                labels.push_back(label);
+            }
+        }
+        std::vector<uint8_t> statuses;
+        std::vector<RegisterPort::Result> results = exchange(reads, &statuses);
+        bool reached = true;
+        for (std::size_t i = 0; i < reads.size(); ++i) {
+            std::printf("  REG_READ of %s over Ethernet: %s, 0x%08x; through the tap 0x%08x\n", labels[i].c_str(),
+                        statuses[i] < 6 ? protocol::status_name(statuses[i]) : "no reply", results[i].data, tap[i]);
+            if (statuses[i] != 0) {
+                reached = false;
+                bench.expect(false, "REG_READ of " + labels[i] + " over Ethernet ended " +
+                                        (statuses[i] < 6 ? protocol::status_name(statuses[i]) : "without a reply") +
+                                        ", expected OK: the flash updater is reached through card registers at "
+                                        "0x0500 (register protocol, Field load)");
+            } else if (results[i].data != tap[i]) {
+                bench.expect(false, "REG_READ of " + labels[i] + " over Ethernet read " + hex32(results[i].data) +
+                                        ", the tap " + hex32(tap[i]));
+            }
+        }
+        return reached;
+    }
+
+    static std::string hex32(uint32_t value)
+    {
+        char text[16];
+        std::snprintf(text, sizeof text, "0x%08x", value);
+        return text;
+    }
+
+    // Bytes of one page of the image as FLASH_BUFFER words
+    std::vector<uint32_t> page_words(uint32_t page) const
+    {
+        std::vector<uint32_t> words(64, 0);
+        for (uint32_t word = 0; word < 64; ++word)
+            for (uint32_t byte = 0; byte < 4; ++byte) {
+                std::size_t at = page * SpiFlash::kPage + word * 4 + byte;
+                words[word] = words[word] << 8 | (at < image.size() ? image[at] : 0xff);
+            }
+        return words;
+    }
+
+    // Fill FLASH_BUFFER, in one datagram over Ethernet
+    bool fill_buffer(const std::vector<uint32_t>& words)
+    {
+        bool filled = true;
+        if (ethernet) {
+            std::vector<protocol::Request> writes;
+            for (uint32_t word = 0; word < 64; ++word)
+                writes.push_back(protocol::reg_write(bench.register_address("FLASH_BUFFER") + word, words[word]));
+            for (const RegisterPort::Result& result : exchange(writes)) filled &= result.done && !result.error;
+            return filled;
+        }
+        for (uint32_t word = 0; word < 64; ++word) filled &= accepted("FLASH_BUFFER", words[word], word);
+        return filled;
+    }
+
+    // Read FLASH_BUFFER, in one datagram over Ethernet
+    std::vector<RegisterPort::Result> read_buffer()
+    {
+        if (ethernet) {
+            std::vector<protocol::Request> reads;
+            for (uint32_t word = 0; word < 64; ++word)
+                reads.push_back(protocol::reg_read(bench.register_address("FLASH_BUFFER") + word));
+            return exchange(reads);
+        }
+        std::vector<RegisterPort::Result> results;
+        for (uint32_t word = 0; word < 64; ++word) results.push_back(access(false, "FLASH_BUFFER", 0, word));
+        return results;
     }
 
     uint32_t status()
@@ -918,6 +1070,7 @@ struct FieldLoad {
             return false;
         }
         if (!set_card_registers(bench)) return false;
+        if (ethernet) wait_ethernet(bench.boots.empty() ? 0 : bench.boots.back().when);
         RegisterPort::Result id = access(false, "IMAGE_ID");
         uint32_t value = status();
         std::printf("  after %s: IMAGE_ID 0x%08x, FLASH_STATUS 0x%x\n", reason.c_str(), id.data, value);
@@ -1053,14 +1206,7 @@ struct FieldLoad {
 
         // program page by page through the buffer
         for (uint32_t page = 0; page < pages(); ++page) {
-            for (uint32_t word = 0; word < 64; ++word) {
-                uint32_t data = 0;
-                for (uint32_t byte = 0; byte < 4; ++byte) {
-                    std::size_t at = page * SpiFlash::kPage + word * 4 + byte;
-                    data = data << 8 | (at < image.size() ? image[at] : 0xff);
-                }
-                if (!accepted("FLASH_BUFFER", data, word)) bench.expect(false, "FLASH_BUFFER write refused");
-            }
+            bench.expect(fill_buffer(page_words(page)), "FLASH_BUFFER write of page " + std::to_string(page) + " refused");
             bench.expect(accepted("FLASH_ADDRESS", page * SpiFlash::kPage), "FLASH_ADDRESS write");
             bench.expect(accepted("FLASH_COMMAND", 2), "program of page " + std::to_string(page) + " refused");
             if (strike_if_due("program", page)) return false;
@@ -1085,8 +1231,9 @@ struct FieldLoad {
             bench.expect(accepted("FLASH_ADDRESS", page * SpiFlash::kPage), "FLASH_ADDRESS write");
             bench.expect(accepted("FLASH_COMMAND", 3), "read of page " + std::to_string(page) + " refused");
             bench.expect(wait_idle(program_timeout(), value), "read still busy after its time-out");
+            std::vector<RegisterPort::Result> buffer = read_buffer();
             for (uint32_t word = 0; word < 64; ++word) {
-                RegisterPort::Result read = access(false, "FLASH_BUFFER", 0, word);
+                const RegisterPort::Result& read = buffer[word];
                 for (uint32_t byte = 0; byte < 4; ++byte) {
                     std::size_t at = page * SpiFlash::kPage + word * 4 + byte;
                     uint8_t wanted = at < image.size() ? image[at] : 0xff;
@@ -1150,12 +1297,14 @@ struct FieldLoad {
             bench.expect_programn(false);
             return false;
         }
+        // Over Ethernet the write runs between the datagram's departure and its reply
         double accepted_at = result.end;
+        double earliest = ethernet ? result.start : result.end;
         std::printf("  RECONFIGURE accepted at %.3f us\n", accepted_at * 1e-6);
 
         // The links drain for 320 ns before PROGRAMN falls, so the stop is
         // declared before the drain and not when PROGRAMN is seen
-        double drain_at = accepted_at + 999 * kMicrosecond;
+        double drain_at = earliest + 999 * kMicrosecond;
         while (bench.programn_times.size() == pulls && bench.now() < drain_at && !bench.timed_out())
             bench.run_for(std::min(10 * kMicrosecond, drain_at - bench.now()));
         bench.open_stop_window(bench.now(), "links drain before PROGRAMN");
@@ -1168,8 +1317,9 @@ struct FieldLoad {
             return false;
         }
         double delay = bench.programn_times[pulls] - accepted_at;
+        double longest = bench.programn_times[pulls] - earliest;
         std::printf("  PROGRAMN low %.1f us after RECONFIGURE\n", delay * 1e-6);
-        bench.expect(delay >= 999 * kMicrosecond && delay <= 1010 * kMicrosecond,
+        bench.expect(longest >= 999 * kMicrosecond && delay <= 1010 * kMicrosecond,
                      "PROGRAMN low " + std::to_string(delay * 1e-6) + " us after RECONFIGURE, not 1 ms");
         limit = bench.now() + 200 * kMicrosecond;
         while (bench.boots.size() == boots && bench.now() < limit && !bench.timed_out()) bench.run_for(2 * kMicrosecond);
@@ -1194,6 +1344,7 @@ void field_load(Testbench& bench)
         return;
     }
     FieldLoad load(bench);
+    load.ethernet = bench.options.text("registers", "tap") == "ethernet";
     load.build_flash();
     bool traffic = bench.options.number("traffic", 0) != 0;
     bench.set_started();
@@ -1220,6 +1371,10 @@ void field_load(Testbench& bench)
     bench.card_start();
     load.check_boot(bench.options.text("initial", "erased") == "update" ? kOldIdentifier : kGoldenIdentifier, "power-up");
     if (!set_card_registers(bench)) return;
+    if (load.ethernet) {
+        std::printf("  updater registers over Ethernet\n");
+        if (!load.reachable_over_ethernet()) return;
+    }
     RegisterPort::Result id = load.access(false, "IMAGE_ID");
     bench.expect(id.done && !id.error, "IMAGE_ID read");
     load.identity = id.data;
@@ -1418,6 +1573,7 @@ const std::vector<Scenario> kScenarios = {
     {"flood", flood},
     {"eth_stall", eth_stall},
     {"access_in_resets", access_in_resets},
+    {"link_start", link_start},
 };
 
 // Several scenarios after one bring-up, each with its own result

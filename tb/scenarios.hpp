@@ -1,6 +1,7 @@
 // Scenario table
 #pragma once
 
+#include <cstdint>
 #include <string>
 #include <vector>
 
@@ -19,6 +20,9 @@ const std::vector<Scenario>& scenarios();
 bool start_card(Testbench& bench);
 // Codes were delivered, judged and checked in the run
 void check_delivery(Testbench& bench);
+// Soft reset of one domain in traffic, and a clock loss with holdover; false when the card does not get ready again
+bool reset_domain(Testbench& bench, const std::string& domain);
+bool lose_clock(Testbench& bench, int number, int position, uint32_t expected_holdovers);
 
 // Ethernet scenarios
 void ethernet(Testbench& bench);
@@ -29,6 +33,7 @@ void saturation(Testbench& bench);
 void flood(Testbench& bench);
 void eth_stall(Testbench& bench);
 void access_in_resets(Testbench& bench);
+void link_start(Testbench& bench);
 const Scenario* find_scenario(const std::string& name);
 void report_totals(const Testbench& bench);
 

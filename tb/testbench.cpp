@@ -232,6 +232,8 @@ Testbench::Testbench(const Options& opts, int argc, char** argv)
     eth_model.on_fail = fail;
     rgmii_out.on_fail = fail;
     rgmii_out.excused = [this](double when) {
+        // The pins float while the device configures, which reset_n low stands for
+        if (!bench.top().reset_n) return true;
         ResetWatch* tx = reset_watch("eth_tx");
         return tx && tx->valid() && (tx->asserted() || (tx->last_assert() >= 0 && when - tx->last_assert() < 20000));
     };
@@ -789,7 +791,11 @@ RegisterPort::Result Testbench::access(bool write, uint32_t address, uint32_t da
             break;
         }
     }
+    // Return the tap to its idle values, which the card holds at 0
     port.valid.write(0);
+    port.address.write(0);
+    port.write_data.write(0);
+    port.write.write(0);
     result.end = now();
     if (write && address == 0x1002 && result.done && !result.error)
         track_interval_set(static_cast<int>(data), result.start, result.end);
