@@ -405,7 +405,9 @@ after the review.
        floods BUFFER messages while FE_READ and FE_WRITE requests run on its
        link. Every request must end OK with the front-end's data, with
        ``LINK_ERROR_COUNT`` at 0.
-     - open
+     - open: replies still wait behind records. A SYNC now takes a sequence
+       number of its own, so a late reply is counted and dropped and never
+       completes another request (``make model``, late replies)
    * - E2
      - T_exec = 256 x 2 x 21 us = 10.8 ms counts two link timer periods per
        request. A request that times out twice ends with a SYNC, and the next

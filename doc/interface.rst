@@ -1443,6 +1443,13 @@ Clock crossings
      - eth_tx_clk
      - ``async_fifo`` of 16 words, as above
      - 2 to 3 cycles
+   * - Link block open for requests (``sc_req_open``)
+     - tx_clk
+     - eth_tx_clk
+     - two flops, reset to closed by the eth_tx reset; the source flop is
+       cleared by the tx reset and low while the links drain
+     - 2 to 3 cycles; a message sent meanwhile meets the request FIFO,
+       which the same tx reset has closed
    * - Records and orbit marks (``rec`` to ``record_unit``)
      - tx_clk
      - eth_tx_clk

@@ -389,8 +389,8 @@ State       Behaviour
 DRAIN       Entered at reset. After one link timer period the sender sends
             SYNC and goes to SYNCING.
 SYNCING     A SYNC reply goes to IDLE. When the timer runs out, the SYNC is
-            sent again and the request at the head of the queue, if any, ends
-            with UNAVAILABLE.
+            sent again with the same sequence number and the request at the
+            head of the queue, if any, ends with UNAVAILABLE.
 IDLE        The request at the head of the queue is sent with the next link
             sequence number, and the sender goes to WAIT.
 WAIT        A reply with the request's sequence number completes it. NOSYNC
@@ -405,13 +405,27 @@ or executed with its reply lost, and it cannot execute later. The SYNC after a
 give-up is needed because the front-end may still hold the reply of an older
 request with the same sequence number. Without it, a give-up on a lost request
 followed by a new request whose sequence number matches the kept one would
-return the old reply as the new request's reply. With one request in flight
-and a SYNC after every give-up, a one-bit sequence number would be enough, and
-the 8-bit field of SC_REQUEST only makes traces easier to read. The DRAIN wait keeps replies
+return the old reply as the new request's reply. The DRAIN wait keeps replies
 sent before a reset of the eth domain from meeting the new SYNC. Any message
 that the sender's state does not expect is counted in the link's protocol
 error counter and dropped, and the message model shows that a front-end which
 follows these rules never causes one.
+
+The round trip only holds for a message that the link block can send, so the
+link block tells the senders when its framers take requests. They do not while
+the links drain, during a tx reset and until the TIMING sender has measured one
+orbit from two BX 0 after it, which is up to two orbits (178 us at 3,564 BX).
+Every link start has this wait: at power-up, after every tx reset and on
+entering and leaving holdover. The level crosses into eth_tx_clk through two
+flops. A message that falls due while the link block does not take requests is
+not sent, and the sender goes on as though the link had lost it. A sender in
+DRAIN or SYNCING therefore sends its SYNC within one timer period after the
+link block opens, and one SYNC leaves per link start. A request that falls due
+meanwhile ends with TIMEOUT and the requests behind it with UNAVAILABLE, as on
+a silent link, so T_exec holds whatever the link block does. A message that was
+already in the link block when it stopped is lost with the tx reset, and one
+already on the line is executed at the front-end within 4 us while its reply is
+lost as the return links restart. The timer covers both.
 
 =============================================== ========
 Worst link round trip                           Time
@@ -432,16 +446,22 @@ even at the shortest tracking interval the reply's path has room for only
 one. The front-end response includes no tracking gap, since a gap delays only
 what is sent after it.
 
-Each sender keeps its link sequence number, which is 0 after an eth_tx reset
-and advances when a request ends, and its link timer. The timer counts ticks of
-1 us, so it runs out 20 to 21 us after it starts. A request goes out as
-SC_REQUEST with operation 1 or 2 and the request's address and data. A SYNC
-carries the sequence number that the next request will use, with address and
-data 0, and the front-end's reply to it carries the same sequence number and
-status OK. The sender takes only the replies in the table below. It counts
-every other reply in ``LINK_ERROR_COUNT`` of its link and drops it, except in
-DRAIN, where replies sent before an eth_tx reset are expected and dropped
-without being counted.
+Each sender keeps its link sequence number, which is 0 after an eth_tx reset,
+and its link timer. The timer counts ticks of 1 us, so it runs out 20 to 21 us
+after it starts. A request goes out as SC_REQUEST with operation 1 or 2 and the
+request's address and data. A SYNC goes out with address and data 0, and the
+front-end's reply to it carries the SYNC's sequence number and status OK. The
+sequence number advances when a request ends and when a SYNC reply is taken, so
+a SYNC and a request never share a number. A reply that arrives after the timer
+has run out (for instance one held behind records, see `Return-record rate`_)
+is then counted and dropped and never completes another message. A link's
+replies arrive in the order in which its front-end sent them, so by the time a
+late reply arrives the number has moved on by at most two (a SYNC reply and a
+give-up). A two-bit number would be enough, and the 8-bit field of SC_REQUEST
+also makes traces easier to read. The sender takes only the replies in the
+table below. It counts every other reply in ``LINK_ERROR_COUNT`` of its link
+and drops it, except in DRAIN, where replies sent before an eth_tx reset are
+expected and dropped without being counted.
 
 =========== ================================================================
 State       Reply taken
@@ -617,8 +637,9 @@ eth         The cache, the queues, the credits and the link senders clear, and
 ctrl        Accesses to ctrl registers in flight time out. The protocol state
             is kept.
 tx, rx      Link messages in flight are lost and the link timer covers them.
-            Register accesses to the domain time out and are not executed
-            later.
+            After a tx reset the senders send nothing until the link block
+            takes requests again. Register accesses to the domain time out
+            and are not executed later.
 front-end   The front-end answers NOSYNC, the request in flight ends with
             RESET, and the link sender resynchronizes.
 =========== ==================================================================
@@ -918,7 +939,12 @@ runs them, each run limited to five minutes. The message model has two hosts,
 the card with its reply cache, the front-end link with its queue, one
 front-end, a UDP network that loses, duplicates and reorders datagrams, and a
 link that loses messages. It also runs with a register in another clock domain
-as the target instead of the front-end. The pipeline model runs the three
+as the target instead of the front-end, and with replies that arrive after the
+link timer has run out, as a reply held behind records can, while a request
+or SYNC never waits in the link past it. In that configuration the sender
+tells replies apart only by sequence number and status, as the card does, and
+a reply that its state does not expect is counted and dropped instead of
+being an error. The pipeline model runs the three
 stages cycle by cycle with the cache table, the credit counter, the refusal
 flag and the current-datagram register, and only the bypasses given above.
 Both models check that only the owner of a cache entry executes through it,
@@ -961,6 +987,11 @@ No credit bypass                  two requests queued on one credit
 No refusal bypass                 a request queued after a refused one
 No lapse guard                    a new datagram written into an entry that
                                   has just lapsed
+SYNC shares the number of the     with late replies, the reply to a repeated
+next request                      SYNC completes the next request
+One-bit link sequence number      with late replies, the reply to a request
+                                  completes a later request with the same
+                                  number
 ================================= ===========================================
 
 The models leave these out:
@@ -972,13 +1003,14 @@ The models leave these out:
   pipeline model has up to three requests per datagram.
 * Size. The message model has two hosts with two datagrams each, one repeat
   each, at most two datagrams in the network, one link with a one-request
-  queue, one retransmission and a one-bit link sequence number. The pipeline
+  queue, one retransmission and a one-bit link sequence number (two bits with
+  late replies). The pipeline
   model has two endpoints, one or two entries, one link and one credit, and
   its runs with two entries or three requests have no stalls inside a
   datagram. Sequence numbers do not wrap.
 * Combinations. The eth reset, the front-end reset and the clock-domain target
   run in separate configurations, with at most one reset or clock stop each,
-  and the two-datagram window runs without resets.
+  and the two-datagram window and the late replies run without resets.
 * Endpoint restart, the limiter, block reads and the flash updater.
 
 The RETRY_LATER answer is not carried in the message model, because a host

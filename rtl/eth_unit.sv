@@ -31,6 +31,7 @@ module eth_unit
   input  logic        bus_error,
   input  logic        bus_timeout,
 
+  input  logic        sc_req_open,
   output logic        sc_req_valid,
   input  logic        sc_req_ready,
   output logic [3:0]  sc_req_link,
@@ -451,6 +452,7 @@ module eth_unit
     .fe_done_data   (fe_done_data),
     .tx_clk         (tx_clk),
     .tx_rst         (tx_rst),
+    .sc_req_open    (sc_req_open),
     .sc_req_valid   (request_valid),
     .sc_req_ready   (request_ready),
     .sc_req_link    (request_link),

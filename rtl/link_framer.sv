@@ -18,7 +18,8 @@ module timing_sender (
 
   output logic [1:0]  timing_active,
   output logic [1:0]  timing_symbol [2],
-  output logic [1:0]  request_open
+  output logic [1:0]  request_open,
+  output logic        length_known
 );
 
   import link_pkg::*;
@@ -79,6 +80,8 @@ module timing_sender (
       end
     end
   end
+
+  assign length_known = length_valid;
 
   // Register the outputs once for each side of the die
   // Each side's framers take their own copy, which is kept so that synthesis

@@ -153,7 +153,8 @@ module reg_engine_receive
               expected_length <= 12'd8 + {1'b0, udp_rx_data, 3'b000} + {2'b00, udp_rx_data, 2'b00};
               if (udp_rx_data == 8'd0 || udp_rx_data > 8'(MAX_REQUESTS)) bad <= 1'b1;
             end
-            3'd5: datagram_sequence <= field_word[15:0];
+            3'd4: datagram_sequence <= {udp_rx_data, 8'h00};
+            3'd5: datagram_sequence[7:0] <= udp_rx_data;
             default: ;
           endcase
         end else begin

@@ -101,7 +101,7 @@ module regbank
       target = pick_write ? TARGET_READ_ONLY : TARGET_TX;
     else if (pick_addr[15:12] == LINKS_BASE[15:12])
       target = TARGET_LINKS;
-    else if (bus_addr[15:7] == FLASH_BASE[15:7])
+    else if (pick_addr[15:7] == FLASH_BASE[15:7])
       target = TARGET_FLASH;
   end
 

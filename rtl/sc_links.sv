@@ -24,6 +24,7 @@ module sc_links #(
   input  logic        tx_clk,
   input  logic        tx_rst,
 
+  input  logic        sc_req_open,
   output logic        sc_req_valid,
   input  logic        sc_req_ready,
   output logic [3:0]  sc_req_link,
@@ -171,6 +172,19 @@ module sc_links #(
     .read_valid  (reply_valid),
     .read_ready  (reply_take),
     .read_data   ({reply_link, reply_seq, reply_status, reply_data})
+  );
+
+  // Follow whether the link block takes messages
+  // It closes with every drain and tx reset and opens again once its framers
+  // have request slots. A message that falls due while it is closed is not sent and counts
+  // as lost, so no message waits in the link block while its timer runs out.
+  logic links_open;
+
+  sync_bits #(.WIDTH(1)) open_sync (
+    .clk (clk),
+    .rst (rst),
+    .d   (sc_req_open),
+    .q   (links_open)
   );
 
   // Link timers
@@ -330,6 +344,7 @@ module sc_links #(
           if (job_reply_seq == job_seq && job_reply_status == REPLY_OK) begin
             next_state = IDLE;
             stop_timer = 1'b1;
+            advance    = 1'b1;
           end else begin
             error = 1'b1;
           end
@@ -408,7 +423,7 @@ module sc_links #(
       restart_timer = 1'b1;
     end
 
-    // A SYNC after a give-up carries the sequence number of the next request
+    // A SYNC after a give-up takes the next sequence number
     send_seq = job_seq + 8'(advance);
   end
 
@@ -527,7 +542,7 @@ module sc_links #(
         end
 
         // Send a message
-        message_valid <= do_send;
+        message_valid <= do_send && links_open;
         message_link  <= job_link;
         message_seq   <= do_seq;
         message_op    <= do_sync ? OP_SYNC : head.write ? OP_WRITE : OP_READ;

@@ -48,6 +48,7 @@ module ttc_links #(
   output logic [31:0] reg_rdata,
   output logic        reg_error,
 
+  output logic        framers_open,
   input  logic        sc_req_valid,
   output logic        sc_req_ready,
   input  logic [3:0]  sc_req_link,
@@ -91,6 +92,7 @@ module ttc_links #(
   logic [1:0]  timing_active;
   logic [1:0]  timing_symbol [2];
   logic [1:0]  request_open;
+  logic        length_known;
   logic [1:0]  frame_strobe;
   logic [11:0] trigger_frame [2];
 
@@ -210,7 +212,8 @@ module ttc_links #(
     .track_interval (track_interval),
     .timing_active  (timing_active),
     .timing_symbol  (timing_symbol),
-    .request_open   (request_open)
+    .request_open   (request_open),
+    .length_known   (length_known)
   );
 
   // Compute the trigger part of the frame once for the links of each side
@@ -227,6 +230,14 @@ module ttc_links #(
         end
       end
     end
+  end
+
+  // Tell the link senders when the framers take requests
+  // The framers open slots only once the TIMING sender has measured an orbit,
+  // up to two orbits after a tx reset, and only while the links run.
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst) framers_open <= 1'b0;
+    else        framers_open <= links_run && length_known;
   end
 
   // Queue slow-control requests per link

@@ -511,6 +511,8 @@ module ttc_top
   logic        accepted;
   logic [4:0]  accepted_index;
   logic        rejected;
+  logic        framers_open;
+  logic        sc_req_open;
   logic        sc_req_valid;
   logic        sc_req_ready;
   logic [3:0]  sc_req_link;
@@ -546,6 +548,14 @@ module ttc_top
   );
 
   assign links_strobe = tx_bx_strobe && !links_drained;
+
+  // Let the link senders send only while the framers have request slots and
+  // the links are not draining
+  always_ff @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst)
+      sc_req_open <= 1'b0;
+    else
+      sc_req_open <= framers_open && !links_drained;
 
   // One slow-control message per link is in flight at a time, so the framer
   // queues stay short. The 256-deep request queues are in the Ethernet unit.
@@ -588,6 +598,7 @@ module ttc_top
     .reg_ready        (link_reg_ready),
     .reg_rdata        (link_reg_rdata),
     .reg_error        (link_reg_error),
+    .framers_open     (framers_open),
     .sc_req_valid     (sc_req_valid),
     .sc_req_ready     (sc_req_ready),
     .sc_req_link      (sc_req_link),
@@ -644,6 +655,7 @@ module ttc_top
     .bus_rdata        (eth_bus_rdata),
     .bus_error        (eth_bus_error),
     .bus_timeout      (eth_bus_timeout),
+    .sc_req_open      (sc_req_open),
     .sc_req_valid     (sc_req_valid),
     .sc_req_ready     (sc_req_ready),
     .sc_req_link      (sc_req_link),

@@ -16,6 +16,11 @@ const
   FRONT_END_RESETS: 0;
   CLOCK_STOPS: 1;
 
+  -- replies may arrive after the link timer (held behind records), while a
+  -- request never waits in the link block past it; a reply that the sender
+  -- does not expect is then counted and dropped
+  LATE_REPLIES: false;
+
   -- requests go to front-end link 0 or to a register in another clock domain
   TARGET: 0;
   TARGET_LINK: 0;
@@ -33,6 +38,7 @@ const
   FAULT_SYNC_NOT_RESET: 8;
   FAULT_PORT_KEEPS_REQUEST: 9;
   FAULT_NO_RESET_WAIT: 10;
+  FAULT_SYNC_SHARES_SEQ: 11;
 
 type
   HostId: 1..HOST_COUNT;
@@ -232,6 +238,7 @@ var m: LinkMsg;
 begin
   undefine m;
   m.kind := M_SYNC;
+  m.seq := link_seq;
   Push(to_front_end, m);
 end;
 
@@ -609,9 +616,11 @@ begin
 end;
 
 -- The link timer is longer than the worst link round trip, so it can only
--- run out once nothing is left in flight.
+-- run out once nothing is left in flight. The link block takes a message only
+-- when it can send it, so with late replies the requests are still gone.
 rule "link timer"
-  (link_state = L_WAIT | link_state = L_SYNCING) & (Quiet() | FAULT = FAULT_EARLY_TIMEOUT)
+  (link_state = L_WAIT | link_state = L_SYNCING)
+  & (Quiet() | (LATE_REPLIES & to_front_end.count = 0) | FAULT = FAULT_EARLY_TIMEOUT)
 ==>
 begin
   if link_state = L_WAIT then
@@ -639,6 +648,8 @@ begin
   endif;
 end;
 
+-- With late replies the sender tells replies apart only by their sequence
+-- number and status, as the card does: a SYNC reply is an OK reply.
 rule "card takes link message"
   to_card.count > 0
 ==>
@@ -649,27 +660,38 @@ begin
   switch link_state
   case L_DRAIN:
   case L_IDLE:
-    error "link message while idle";
+    if !LATE_REPLIES then error "link message while idle"; endif;
   case L_SYNCING:
-    assert m.kind = M_SYNC_ACK "link message other than SYNC_ACK while synchronizing";
-    link_state := L_IDLE;
-    link_tries := 0;
-  case L_WAIT:
-    assert (m.kind = M_RSP | m.kind = M_NOSYNC) & m.seq = link_seq "unexpected link message while waiting";
-    assert m.host = queue[0].host & m.datagram_seq = queue[0].seq "link reply belongs to another request";
-    if m.kind = M_RSP then
-      Complete(queue[0].host, queue[0].seq, ST_OK, m.data);
-      Dequeue();
-      link_seq := (link_seq + 1) % LINK_SEQ_COUNT;
-      link_tries := 0;
+    if m.kind != M_NOSYNC & m.seq = link_seq then
+      assert LATE_REPLIES | m.kind = M_SYNC_ACK "link message other than SYNC_ACK while synchronizing";
       link_state := L_IDLE;
-    else
-      Complete(queue[0].host, queue[0].seq, ST_RESET, 0);
-      Dequeue();
-      link_seq := (link_seq + 1) % LINK_SEQ_COUNT;
       link_tries := 0;
-      link_state := L_SYNCING;
-      LinkSync();
+      if FAULT != FAULT_SYNC_SHARES_SEQ then
+        link_seq := (link_seq + 1) % LINK_SEQ_COUNT;
+      endif;
+    else
+      assert LATE_REPLIES "link message other than SYNC_ACK while synchronizing";
+    endif;
+  case L_WAIT:
+    if m.seq != link_seq then
+      assert LATE_REPLIES "unexpected link message while waiting";
+    else
+      assert m.kind != M_SYNC_ACK "SYNC reply completes a request";
+      assert m.host = queue[0].host & m.datagram_seq = queue[0].seq "link reply belongs to another request";
+      if m.kind = M_RSP then
+        Complete(queue[0].host, queue[0].seq, ST_OK, m.data);
+        Dequeue();
+        link_seq := (link_seq + 1) % LINK_SEQ_COUNT;
+        link_tries := 0;
+        link_state := L_IDLE;
+      else
+        Complete(queue[0].host, queue[0].seq, ST_RESET, 0);
+        Dequeue();
+        link_seq := (link_seq + 1) % LINK_SEQ_COUNT;
+        link_tries := 0;
+        link_state := L_SYNCING;
+        LinkSync();
+      endif;
     endif;
   endswitch;
 end;
@@ -706,6 +728,7 @@ begin
     undefine front_end_last;
     undefine front_end_kept;
     r.kind := M_SYNC_ACK;
+    r.seq := m.seq;
     Push(to_card, r);
   else
     assert m.kind = M_REQ "front-end got a message it cannot take";

@@ -120,6 +120,7 @@ run messages-front-end-reset messages pass ENGINE_RESETS=0 FRONT_END_RESETS=1
 run messages-two-entries messages pass ENTRY_COUNT=2 ENGINE_RESETS=0
 run messages-clock-domain messages pass TARGET=1
 run messages-window-two messages pass WINDOW=2 SLOT_COUNT=2 ENGINE_RESETS=0
+run messages-late-replies messages pass LATE_REPLIES=true LINK_SEQ_COUNT=4 ENGINE_RESETS=0
 
 # message model, planted faults
 run messages-lru-eviction messages "datagram accepted twice" FAULT=1
@@ -133,6 +134,10 @@ run messages-sync-not-reset messages "domain executes an access the bus is not w
 run messages-port-keeps-request messages "domain executes an access the bus is not waiting for" TARGET=1 FAULT=9
 run messages-stale-acknowledge messages "bus completed an access the domain did not execute" TARGET=1 FAULT=10
 run messages-window-two-one-slot messages "executed datagram no longer answerable" WINDOW=2 SLOT_COUNT=1
+run messages-sync-shares-seq messages "SYNC reply completes a request|link reply belongs to another request" \
+  LATE_REPLIES=true LINK_SEQ_COUNT=4 FAULT=11
+run messages-late-one-bit messages "SYNC reply completes a request|link reply belongs to another request" \
+  LATE_REPLIES=true
 
 # pipeline model, design as specified
 run pipeline-one-entry pipeline pass

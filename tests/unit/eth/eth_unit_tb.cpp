@@ -182,6 +182,7 @@ private:
     std::deque<std::pair<double, std::array<uint32_t, 4>>> replies_;   // due time, link seq status data
     bool rep_valid_ = false;
     int tx_phase_ = 0;
+    int bc0_seen_ = 0;
     int bunch_ = 0;
 };
 
@@ -387,6 +388,11 @@ void Bench::tx_after()
         rep_valid_ = false;
     }
 
+    // The link block takes messages from the second BX 0 after a tx reset, as
+    // its TIMING sender needs one whole orbit before it opens request slots
+    if (top.tx_rst) bc0_seen_ = 0;
+    top.sc_req_open = !top.tx_rst && bc0_seen_ >= 2;
+
     // A message moves when valid and ready were both high at the edge
     if (req_valid_ && req_ready_ && !top.tx_rst) {
         FrontEnd& front_end = front_ends[static_cast<std::size_t>(req_.link)];
@@ -456,6 +462,7 @@ void Bench::tx_after()
     top.tx_bx_strobe = 1;
     top.links_strobe = 1;
     top.tx_bc0 = bunch_ == 0;
+    if (bunch_ == 0 && !top.tx_rst && bc0_seen_ < 2) ++bc0_seen_;
     top.tx_bunch = static_cast<uint16_t>(bunch_);
     top.tx_orbit = tx_orbit;
 
