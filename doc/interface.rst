@@ -1030,7 +1030,8 @@ Latency monitor
 
 Once calibration has finished, the monitor checks in every BX:
 
-* the sampler word at the park (two BX in a row must disagree),
+* the sampler word at the park, in each BX whose entry the crossing takes
+  (two such BX in a row must disagree),
 * that the frame edge reported by the rx unit is the one used for the park,
 * that every write-index change is seen in the same tx_clk cycle of the BX,
   and that a realignment after an rx reset lands on the same cycle,
@@ -1039,6 +1040,23 @@ Once calibration has finished, the monitor checks in every BX:
 
 A change increments LATENCY_CHANGE_COUNT, sets the alarm (STATUS bit 8) and
 ``busy_calibration``, and the sequencer repeats the tx calibration.
+
+A clock loss or an rx reset is never counted as a change, because the monitor
+judges nothing of either before the crossing knows of it:
+
+* A stopped recovered clock shows in the sampler word within two BX, long
+  before the loss detector reports it, but it also stops the writes, so at
+  most one judged word is wrong.
+* An rx reset clears the write index at once, and its synchronizer can report
+  the reset a cycle after the index jump is seen. The checks of the rx side
+  (frame edge, index change, bunch number) therefore count only if the rx
+  domain is still seen out of reset in the cycle after them.
+* When an entry is missing while the crossing is locked, the read side waits
+  48 tx_clk cycles (400 ns) before it aligns again, longer than a loss takes
+  to reach the tx domain (160 ns to detect, about 60 ns through the sequencer
+  and the synchronizers). The realignment after a short stop of the clock is
+  therefore judged only when no loss was taken, and it counts if the phase
+  has moved.
 
 Busy
 ----
@@ -1196,6 +1214,14 @@ this accepts every clock within 500 ppm and refuses every clock beyond about
 1,000 ppm. A bad window is also a loss. While the sequencer itself stops
 rx_clk in RX_START, the detector starts its windows again instead of
 reporting a loss.
+
+The tx phase calibration runs only in CAL and the bunch clock alignment only
+in BC and HOLD_BC. Leaving the state by any path, a loss included, stops the
+unit without a result, and a PLL_TX phase step that it has started completes.
+Both units step PLL_TX through one arbiter, which serves one step at a time
+and takes a waiting request once the served one has dropped, so each wait in
+CAL, BC and HOLD_BC ends with a result, a measurement time-out or the step
+limit of the alignment.
 
 In holdover the tx edge cannot be measured, because there is no recovered
 clock at the pad, so the tx calibration in holdover is the divider restart

@@ -8,6 +8,7 @@ module bc_clk_align
   input  logic       ctrl_clk,
   input  logic       ctrl_rst,
   input  logic       start,
+  input  logic       enable,
   input  logic       position_clear,
   output logic       running,
   output logic       done,
@@ -36,6 +37,7 @@ module bc_clk_align
 
   // tx side
   logic [1:0]            request_tx;
+  logic [1:0]            request_taken;
   logic [1:0]            answer_tx;
   logic                  bc_meta;
   logic                  bc_sample;
@@ -56,30 +58,32 @@ module bc_clk_align
   // starts each bunch crossing
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
-      bc_meta     <= 1'b0;
-      bc_sample   <= 1'b0;
-      strobe_late <= 1'b0;
-      answer_tx   <= '0;
-      measuring   <= 1'b0;
-      bx_count    <= '0;
-      high_count  <= '0;
-      high_result <= '0;
+      bc_meta       <= 1'b0;
+      bc_sample     <= 1'b0;
+      strobe_late   <= 1'b0;
+      request_taken <= '0;
+      answer_tx     <= '0;
+      measuring     <= 1'b0;
+      bx_count      <= '0;
+      high_count    <= '0;
+      high_result   <= '0;
     end else begin
       bc_meta     <= bc_clk;
       bc_sample   <= bc_meta;
       strobe_late <= tx_bx_strobe;
       if (!measuring) begin
         if (request_tx != answer_tx) begin
-          measuring  <= 1'b1;
-          bx_count   <= '0;
-          high_count <= '0;
+          measuring     <= 1'b1;
+          request_taken <= request_tx;
+          bx_count      <= '0;
+          high_count    <= '0;
         end
       end else if (strobe_late) begin
         high_count <= high_count + COUNT_BITS'(bc_sample);
         bx_count   <= bx_count + 1'b1;
         if (bx_count == COUNT_BITS'(MEASURE_LENGTH - 1)) begin
           measuring   <= 1'b0;
-          answer_tx   <= request_tx;
+          answer_tx   <= request_taken;
           high_result <= high_count + COUNT_BITS'(bc_sample);
         end
       end
@@ -124,13 +128,12 @@ module bc_clk_align
         stepping <= 1'b0;
 
       case (state)
+        // Start through STEP, which waits for a step still in flight
         IDLE:
           if (start && !position_clear) begin
-            steps_taken     <= '0;
-            seen_high       <= 1'b0;
-            measure_request <= gray_next(measure_request);
-            timer           <= '0;
-            state           <= MEASURE;
+            steps_taken <= '0;
+            seen_high   <= 1'b0;
+            state       <= STEP;
           end
 
         MEASURE: begin
@@ -168,6 +171,17 @@ module bc_clk_align
 
         default: state <= IDLE;
       endcase
+
+      // Stop without a result or a new step when the sequencer leaves the
+      // state that waits for this unit. A step already in flight completes
+      // and is counted in the position.
+      if (!enable) begin
+        done  <= 1'b0;
+        fail  <= 1'b0;
+        state <= IDLE;
+        if (!stepping)
+          stepping <= 1'b0;
+      end
     end
 
 endmodule

@@ -8,8 +8,10 @@ module crossing
   input  logic              ctrl_clk,
   input  logic              ctrl_rst,
   input  logic              cal_start,
+  input  logic              cal_enable,
   input  logic              cal_keep,
   input  logic              bc_start,
+  input  logic              bc_enable,
   input  logic              position_clear,
   input  logic              calibrated,
   input  logic              holdover,
@@ -81,6 +83,7 @@ module crossing
 );
 
   localparam int INDEX_BITS   = $clog2(CROSSING_DEPTH);
+  localparam int WAIT_BITS    = $clog2(RELOCK_WAIT_CYCLES + 1);
   localparam int READ_BACK_BX = (READ_DELAY - 1) / CYCLES_PER_BX;
   localparam int READ_FIRST   = READ_DELAY - CYCLES_PER_BX * READ_BACK_BX;
   localparam logic [1:0] ALIGN_PHASE  = 2'((CYCLES_PER_BX - READ_FIRST) % CYCLES_PER_BX);
@@ -133,6 +136,7 @@ module crossing
     .ctrl_clk           (ctrl_clk),
     .ctrl_rst           (ctrl_rst),
     .start              (cal_start),
+    .enable             (cal_enable),
     .keep_park          (cal_keep),
     .position_clear     (position_clear),
     .frame_falling      (frame_falling_ctrl),
@@ -164,6 +168,7 @@ module crossing
     .ctrl_clk       (ctrl_clk),
     .ctrl_rst       (ctrl_rst),
     .start          (bc_start),
+    .enable         (bc_enable),
     .position_clear (position_clear),
     .running        (bc_busy),
     .done           (bc_done),
@@ -228,9 +233,10 @@ module crossing
             step_state    <= STEP_RELEASE;
           end
 
-        // Wait for the request to drop so that one request is one step
+        // Wait for the served request to drop so that one request is one
+        // step. A request of the other unit waits in STEP_IDLE.
         STEP_RELEASE:
-          if (!cal_step_done && !bc_step_done && !cal_step_request && !bc_step_request)
+          if (step_for_bc ? !bc_step_done && !bc_step_request : !cal_step_done && !cal_step_request)
             step_state <= STEP_IDLE;
         default: step_state <= STEP_IDLE;
       endcase
@@ -238,6 +244,24 @@ module crossing
 
   assign phase_dir  = 1'b0;
   assign phase_load = 1'b0;
+
+`ifndef SYNTHESIS
+  // Check that a step request is served within two steps
+  int unsigned cal_step_wait;
+  int unsigned bc_step_wait;
+
+  always_ff @(posedge ctrl_clk or posedge ctrl_rst)
+    if (ctrl_rst) begin
+      cal_step_wait <= 0;
+      bc_step_wait  <= 0;
+    end else begin
+      cal_step_wait <= cal_step_request ? cal_step_wait + 1 : 0;
+      bc_step_wait  <= bc_step_request ? bc_step_wait + 1 : 0;
+      if (cal_step_wait > 8 * STEP_SETTLE || bc_step_wait > 8 * STEP_SETTLE)
+        $error("crossing: PLL_TX phase step request waiting for %0d and %0d cycles", cal_step_wait,
+               bc_step_wait);
+    end
+`endif
 
   // Write side
   entry_t                    entries [CROSSING_DEPTH];
@@ -323,6 +347,7 @@ module crossing
   logic [INDEX_BITS-1:0] pointer_last;
   logic                  pointer_moved;
   logic [3:0]            rx_ok_count;
+  logic [WAIT_BITS-1:0]  relock_wait;
   logic                  rx_ok;
   logic [1:0]            bx_phase;
   logic                  read_edge;
@@ -388,6 +413,7 @@ module crossing
       read_filled  <= 1'b0;
       output_edge  <= 1'b0;
       break_count  <= '0;
+      relock_wait  <= '0;
     end else begin
       output_edge <= read_edge;
       if (read_edge) begin
@@ -400,9 +426,12 @@ module crossing
       else if (rx_ok_count != 4'(RX_OK_CYCLES))
         rx_ok_count <= rx_ok_count + 1'b1;
 
+      if (relock_wait != 0)
+        relock_wait <= relock_wait - 1'b1;
+
       case (read_state)
         UNLOCKED:
-          if (rx_ok_count == 4'(RX_OK_CYCLES))
+          if (rx_ok_count == 4'(RX_OK_CYCLES) && relock_wait == 0)
             read_state <= ALIGN;
 
         ALIGN:
@@ -425,8 +454,15 @@ module crossing
               expected_tag <= expected_tag + 1'b1;
               if (!entry_good) begin
                 read_state <= UNLOCKED;
-                if (read_state == LOCKED && break_count != '1)
-                  break_count <= break_count + 1'b1;
+
+                // Count a break of the lock, and align again only once a
+                // clock loss that stopped the writes would have reached the
+                // monitor
+                if (read_state == LOCKED) begin
+                  relock_wait <= WAIT_BITS'(RELOCK_WAIT_CYCLES);
+                  if (break_count != '1)
+                    break_count <= break_count + 1'b1;
+                end
               end else if (lock_now) begin
                 read_state <= LOCKED;
               end
@@ -567,9 +603,18 @@ module crossing
 
   assign expected_word  = (4'(PARK_OFFSET + (park_falling_tx ? 8 : 0)) < 4'd8) ? WORD_HIGH
                                                                               : ~WORD_HIGH;
-  assign sampler_wrong  = output_edge && !holdover_tx && sampler_word != expected_word;
+  // Judge the sampler word only in a bunch crossing whose entry is taken. A
+  // stopped recovered clock shows in the word long before the loss detector
+  // reports it, but it stops the writes as well, so at most one judged word
+  // is wrong.
+  assign sampler_wrong  = output_edge && take_entry && sampler_word != expected_word;
+
+  // An rx reset clears the write index at once, and its own synchronizer can
+  // report it a cycle after the index jump is seen, so the checks of the rx
+  // side count only while rx_ok still holds in the cycle after them
   assign monitor_change = calibrated_tx && !alarm &&
-                          (sampler_changed || frame_changed || arrival_changed || bunch_changed);
+                          (sampler_changed ||
+                           (rx_ok && (frame_changed || arrival_changed || bunch_changed)));
 
   // Register each check for one cycle. A sample word counts as changed only
   // when two bunch crossings in a row disagree, so one sample resolved late

@@ -31,6 +31,8 @@ module sequencer
 
   output logic        cal_start,
   output logic        bc_start,
+  output logic        cal_enable,
+  output logic        bc_enable,
   output logic        position_clear,
   input  logic        cal_done,
   input  logic        cal_fail,
@@ -189,6 +191,11 @@ module sequencer
   assign loss_checked = !(state inside {S_RESET, S_START, S_HOLD_ENTER, S_HOLD_LOCK, S_HOLD_TX,
                                         S_HOLD_BC, S_HOLDOVER, S_DRAIN}) &&
                         !(state == S_TX_START && tx_for_holdover);
+
+  // Enable each calibration unit only in the states that wait for it, so
+  // that leaving such a state, on a loss too, stops the unit
+  assign cal_enable = state == S_CAL;
+  assign bc_enable  = state inside {S_BC, S_HOLD_BC};
 
   // Tell the detector while the sequencer stops rx_clk itself
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)

@@ -76,6 +76,7 @@ module ttc_links #(
   logic        run;
   logic [1:0]  side_run;
   logic        run_previous;
+  logic        stopped;
   logic        restart_all;
 
   logic [15:0] link_enable;
@@ -150,16 +151,23 @@ module ttc_links #(
   logic [2:0]    side_link [2];
   logic [31:0]   side_stat [2];
 
-  // Restart the return links when the transmit clock comes back
+  // Restart the return links when the links run again after a stop. The
+  // aligners scan as they leave reset, so the first run after a tx reset is
+  // not a restart.
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
-      run          <= 1'b1;
-      run_previous <= 1'b1;
+      run          <= 1'b0;
+      run_previous <= 1'b0;
+      stopped      <= 1'b0;
       restart_all  <= 1'b0;
     end else begin
       run          <= links_run;
       run_previous <= run;
-      restart_all  <= run && !run_previous;
+      if (run_previous && !run)
+        stopped <= 1'b1;
+      else if (run)
+        stopped <= 1'b0;
+      restart_all  <= run && stopped;
     end
   end
 
@@ -167,7 +175,7 @@ module ttc_links #(
   for (genvar side = 0; side < 2; side++) begin : run_copy
     (* keep *)
     always_ff @(posedge tx_clk or posedge tx_rst) begin
-      if (tx_rst) side_run[side] <= 1'b1;
+      if (tx_rst) side_run[side] <= 1'b0;
       else        side_run[side] <= links_run;
     end
   end

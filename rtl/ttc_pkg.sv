@@ -45,6 +45,10 @@ package ttc_pkg;
   // Crossing
   localparam int CROSSING_DEPTH = 8;
   localparam int RX_OK_CYCLES   = 4 * CYCLES_PER_BX;
+  // A break of the locked read side holds off the next alignment for longer
+  // than a clock loss takes to reach it (160 ns to detect, about 60 ns
+  // through the sequencer and the synchronizers)
+  localparam int RELOCK_WAIT_CYCLES = 16 * CYCLES_PER_BX;
   localparam int READ_DELAY     = 1;
   localparam logic GEARBOX_OFFSET = 1'b1;
 

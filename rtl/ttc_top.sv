@@ -273,6 +273,8 @@ module ttc_top
   // Sequencer
   logic              cal_start;
   logic              bc_start;
+  logic              cal_enable;
+  logic              bc_enable;
   logic              position_clear;
   logic              cal_done;
   logic              cal_fail;
@@ -325,6 +327,8 @@ module ttc_top
     .tx_soft_reset   (tx_soft_reset),
     .cal_start       (cal_start),
     .bc_start        (bc_start),
+    .cal_enable      (cal_enable),
+    .bc_enable       (bc_enable),
     .position_clear  (position_clear),
     .cal_done        (cal_done),
     .cal_fail        (cal_fail),
@@ -426,8 +430,10 @@ module ttc_top
     .ctrl_clk             (ctrl_clk),
     .ctrl_rst             (ctrl_rst),
     .cal_start            (cal_start),
+    .cal_enable           (cal_enable),
     .cal_keep             (1'b1),
     .bc_start             (bc_start),
+    .bc_enable            (bc_enable),
     .position_clear       (position_clear),
     .calibrated           (calibrated),
     .holdover             (holdover),

@@ -6,6 +6,7 @@ module tx_phase_cal
   input  logic              ctrl_clk,
   input  logic              ctrl_rst,
   input  logic              start,
+  input  logic              enable,
   input  logic              keep_park,
   input  logic              position_clear,
   input  logic              frame_falling,
@@ -70,6 +71,7 @@ module tx_phase_cal
 
   // tx side
   logic [1:0]           request_tx;
+  logic [1:0]           request_taken;
   logic [1:0]           answer_tx;
   logic                 measuring;
   logic [HALF_BITS-1:0] cycle_count;
@@ -93,6 +95,7 @@ module tx_phase_cal
   always_ff @(posedge tx_clk or posedge tx_rst)
     if (tx_rst) begin
       sampler_word  <= '0;
+      request_taken <= '0;
       answer_tx     <= '0;
       measuring     <= 1'b0;
       cycle_count   <= '0;
@@ -108,12 +111,13 @@ module tx_phase_cal
       sampler_word <= sampled;
       if (!measuring) begin
         if (request_tx != answer_tx) begin
-          measuring   <= 1'b1;
-          cycle_count <= '0;
-          edge_count  <= '0;
-          half_count  <= '0;
-          first_word  <= sampler_word;
-          word_stable <= 1'b1;
+          measuring     <= 1'b1;
+          request_taken <= request_tx;
+          cycle_count   <= '0;
+          edge_count    <= '0;
+          half_count    <= '0;
+          first_word    <= sampler_word;
+          word_stable   <= 1'b1;
         end
       end else begin
         edge_count  <= edge_count + EDGE_BITS'(sampler_word[0]) + EDGE_BITS'(sampler_word[2]);
@@ -123,7 +127,7 @@ module tx_phase_cal
         cycle_count <= cycle_count + 1'b1;
         if (cycle_count == HALF_BITS'(MEASURE_CYCLES - 1)) begin
           measuring     <= 1'b0;
-          answer_tx     <= request_tx;
+          answer_tx     <= request_taken;
           edge_result   <= edge_count;
           half_result   <= half_count;
           word_result   <= first_word;
@@ -227,15 +231,14 @@ module tx_phase_cal
         stepping <= 1'b0;
 
       case (state)
+        // Start through STEP, which waits for a step still in flight
         IDLE:
           if (start && !position_clear) begin
             index   <= '0;
             falling <= frame_falling;
             for (int i = 0; i < STEPS_PER_ECLK; i++)
               sums[i] <= '0;
-            measure_request <= gray_next(measure_request);
-            timer <= '0;
-            state <= MEASURE;
+            state <= STEP;
           end
 
         // Scan one tx_clk period in 32 steps
@@ -263,6 +266,7 @@ module tx_phase_cal
             score <= '0;
             state <= EDGE_SUM;
           end else begin
+            index    <= index + 1'b1;
             stepping <= 1'b1;
             state    <= STEP;
           end
@@ -270,7 +274,6 @@ module tx_phase_cal
 
         STEP:
           if (!stepping) begin
-            index <= index + 1'b1;
             measure_request <= gray_next(measure_request);
             timer <= '0;
             state <= MEASURE;
@@ -425,6 +428,17 @@ module tx_phase_cal
 
         default: state <= IDLE;
       endcase
+
+      // Stop without a result or a new step when the sequencer leaves the
+      // state that waits for this unit. A step already in flight completes
+      // and is counted in the position.
+      if (!enable) begin
+        done  <= 1'b0;
+        fail  <= 1'b0;
+        state <= IDLE;
+        if (!stepping)
+          stepping <= 1'b0;
+      end
     end
 
 endmodule

@@ -231,10 +231,6 @@ Deviations and weaknesses found:
   they are assumed figures.
 - The divider decision's nominal phase (21 PLL steps) comes from the
   simulation models and must be re-derived from routed delays.
-- An rx reset sets off a whole tx phase calibration and bunch clock
-  alignment in some images (the CI case `resets`, seed 104), although the
-  specification restores L after an rx reset without recalibrating tx_eclk.
-  L stays the same; the long run counts such trials from `CAL_COUNT`.
 - The register protocol engine takes one datagram at a time and keeps a cache
   entry busy until its reply has left, both stricter than the Murphi pipeline
   model, which was not run again for the engine as built.
