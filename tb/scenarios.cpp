@@ -5,6 +5,7 @@
 #include <array>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <functional>
 #include <map>
 #include <memory>
@@ -19,6 +20,13 @@ namespace protocol = ttc::eth::protocol;
 namespace {
 
 constexpr double kMicrosecond = 1e6;
+
+std::string hex(uint32_t value)
+{
+    char text[16];
+    std::snprintf(text, sizeof text, "%08x", value);
+    return text;
+}
 
 double orbits(const Testbench& bench, const char* key, double fallback)
 {
@@ -109,8 +117,10 @@ bool start_card(Testbench& bench)
     }
     bench.set_started();
 
-    std::printf("  power-on reset\n");
-    bench.power_on_reset(0.5 * kMicrosecond);
+    // The release of reset_n against the free-running clocks sets their relative phases
+    double hold = bench.options.number("reset_hold_us", 0.5);
+    std::printf("  power-on reset, released at %.3f us\n", hold);
+    bench.power_on_reset(hold * kMicrosecond);
     return configure_card(bench, "bring-up");
 }
 
@@ -439,11 +449,136 @@ bool reset_domain(Testbench& bench, const std::string& domain)
 }
 
 namespace {
+// Links named in a mask, as a list
+std::string link_list(uint32_t mask)
+{
+    std::string text;
+    for (int link = 0; link < kLinks; ++link)
+        if (mask >> link & 1) text += (text.empty() ? "" : ",") + std::to_string(link);
+    return text;
+}
+
+// SCAN_COUNT and SYNC_LOSS_COUNT of every link
+struct ScanCounts {
+    std::array<uint32_t, kLinks> scans{};
+    std::array<uint32_t, kLinks> losses{};
+    std::string text;
+};
+
+ScanCounts read_scans(Testbench& bench, const std::string& when)
+{
+    ScanCounts read;
+    for (int link = 0; link < kLinks; ++link) {
+        std::string prefix = "LINK" + std::to_string(link);
+        std::size_t index = static_cast<std::size_t>(link);
+        bench.expect(bench.read_register(prefix + "_SCAN_COUNT", read.scans[index]), prefix + "_SCAN_COUNT read");
+        bench.expect(bench.read_register(prefix + "_SYNC_LOSS_COUNT", read.losses[index]),
+                     prefix + "_SYNC_LOSS_COUNT read");
+        read.text += " " + std::to_string(read.scans[index]);
+    }
+    std::printf("  SCAN_COUNT after %s:%s\n", when.c_str(), read.text.c_str());
+    return read;
+}
+
+// Every link starts one scan of its return link when its links start, in a
+// SCAN_COUNT that clears with the tx domain, and never leaves SYNC on a clean line
+void check_scans(Testbench& bench, const std::string& when)
+{
+    ScanCounts read = read_scans(bench, when);
+    uint32_t wrong = 0, lost = 0;
+    for (int link = 0; link < kLinks; ++link) {
+        if (read.scans[static_cast<std::size_t>(link)] != 1) wrong |= 1u << link;
+        if (read.losses[static_cast<std::size_t>(link)] != 0) lost |= 1u << link;
+    }
+    if (wrong)
+        bench.expect(false, "SCAN_COUNT after " + when + " is not 1 on links " + link_list(wrong) + " (read" +
+                                read.text + "): every link starts one scan when its links start");
+    if (lost)
+        bench.expect(false, "SYNC_LOSS_COUNT not 0 after " + when + " on links " + link_list(lost) +
+                                ", though no return line lost a frame");
+}
+
+// RESCAN of one link in traffic, which must count exactly one scan on that link
+void rescan_one(Testbench& bench)
+{
+    ScanCounts before = read_scans(bench, "the resets");
+    int link = static_cast<int>(bench.random.below(kLinks));
+    std::printf("  rescan of link %d at %.3f us\n", link, bench.now() * 1e-6);
+    double begin = bench.now();
+    std::size_t id = bench.checker.disturb_links(static_cast<uint16_t>(1u << link), begin, "rescan");
+    bench.expect(bench.write_register("RESCAN", 1u << link), "RESCAN write");
+    bench.checker.end_disturbance(id, bench.now());
+    uint32_t synced = 0;
+    double limit = bench.now() + kResyncBound;
+    do {
+        bench.run_for(5 * kMicrosecond);
+    } while (!(bench.read_register("LINK_SYNC", synced) && synced == 0xffff) && bench.now() < limit &&
+             !bench.timed_out());
+    bench.expect(synced == 0xffff, "links not back in SYNC within " + std::to_string(kResyncBound * 1e-6) +
+                                       " us of the rescan");
+
+    ScanCounts after = read_scans(bench, "a RESCAN of link " + std::to_string(link));
+    uint32_t wrong = 0, lost = 0;
+    for (int other = 0; other < kLinks; ++other) {
+        std::size_t index = static_cast<std::size_t>(other);
+        if (after.scans[index] - before.scans[index] != (other == link ? 1u : 0u)) wrong |= 1u << other;
+        if (other != link && after.losses[index] != before.losses[index]) lost |= 1u << other;
+    }
+    if (wrong)
+        bench.expect(false, "SCAN_COUNT went from" + before.text + " to" + after.text + " over a RESCAN of link " +
+                                std::to_string(link) + ", which starts exactly one scan on that link alone");
+    if (lost)
+        bench.expect(false, "SYNC_LOSS_COUNT changed on links " + link_list(lost) + " over a RESCAN of link " +
+                                std::to_string(link));
+}
+
+// What an rx reset must leave alone: the tx calibration and the latency monitor
+struct Calibration {
+    uint32_t count = 0;
+    uint32_t changes = 0;
+};
+
+Calibration read_calibration(Testbench& bench)
+{
+    Calibration read;
+    bench.expect(bench.read_register("CAL_COUNT", read.count), "CAL_COUNT read");
+    bench.expect(bench.read_register("LATENCY_CHANGE_COUNT", read.changes), "LATENCY_CHANGE_COUNT read");
+    return read;
+}
+
+// No latency change counted or alarmed since a time, and status_led showing a calibrated, idle card
+void check_monitor_quiet(Testbench& bench, uint32_t changes_before, double since, const std::string& what)
+{
+    uint32_t changes = 0;
+    bench.expect(bench.read_register("LATENCY_CHANGE_COUNT", changes), "LATENCY_CHANGE_COUNT read");
+    double alarm = bench.leds.first_set(3, since);
+    int leds = bench.bench.top().status_led;
+    std::printf("  after %s: LATENCY_CHANGE_COUNT %u (%u before), status_led 0x%x, status_led bit 3 %s\n",
+                what.c_str(), changes, changes_before, leds,
+                alarm < 0 ? "never set" : ("set at " + std::to_string(alarm * 1e-6) + " us").c_str());
+    bench.expect(changes == changes_before,
+                 "LATENCY_CHANGE_COUNT went from " + std::to_string(changes_before) + " to " + std::to_string(changes) +
+                     " over " + what + ", which leaves L unchanged");
+    if (alarm >= 0)
+        bench.expect(false, "status_led bit 3 (latency change counted or monitor alarm) set at " +
+                                std::to_string(alarm * 1e-6) + " us during " + what + ", which leaves L unchanged");
+    for (const auto& seen : bench.status_trail()) {
+        if (seen.first < since || !(seen.second >> 8 & 1)) continue;
+        bench.expect(false, "STATUS 0x" + hex(seen.second) + " at " + std::to_string(seen.first * 1e-6) +
+                                " us has the latency monitor alarm (bit 8) set during " + what);
+        break;
+    }
+    bench.expect(leds == 0x1, "status_led 0x" + std::to_string(leds) + " after " + what +
+                                  ", expected 0x1 (calibrated and locked, no holdover, not busy, no latency change)");
+}
 
 // 4: each domain's reset alone in mid-traffic, with an access right after it
 void resets(Testbench& bench)
 {
     if (!start_card(bench)) return;
+    bool scans = bench.options.number("scan_counts", 0) != 0;
+    bool quiet = bench.options.number("monitor_quiet", 0) != 0;
+    if (scans) check_scans(bench, "the bring-up");
     bench.run_for(4 * bench.orbit_time());
     std::vector<LatencyStats> epochs;
     report_epoch(bench, "before the resets", epochs);
@@ -459,10 +594,28 @@ void resets(Testbench& bench)
 
     for (const std::string& domain : domains) {
         if (!can_reset(bench, domain)) continue;
+
+        // An rx reset restores L without a tx calibration
+        bool judged = quiet && domain == "rx";
+        Calibration before;
+        if (judged) before = read_calibration(bench);
+        double begin = bench.now();
         if (!reset_domain(bench, domain)) return;
+        if (judged) {
+            Calibration after = read_calibration(bench);
+            std::printf("  CAL_COUNT 0x%08x before the rx reset, 0x%08x after\n", before.count, after.count);
+            bench.expect(after.count == before.count,
+                         "CAL_COUNT went from 0x" + hex(before.count) + " to 0x" + hex(after.count) +
+                             " over an rx reset, which restores L without recalibrating tx_eclk");
+            check_monitor_quiet(bench, before.changes, begin, "an rx reset");
+        }
+
+        // Links restart with the tx domain, and an rx reset leaves them alone
+        if (scans) check_scans(bench, "the " + domain + " reset");
         bench.run_for(4 * bench.orbit_time());
         report_epoch(bench, "after the " + domain + " reset", epochs);
     }
+    if (scans) rescan_one(bench);
     check_delivery(bench);
 }
 
@@ -562,6 +715,214 @@ void clock_loss(Testbench& bench)
             std::printf("  marked %s at %.4f us: %s\n", ttc::code_name(bit), outcome.first_bit * 1e-6,
                         !outcome.complete ? "cut by the loss, not sent" : outcome.accepted ? "delivered at L" : "not delivered");
         }
+    }
+    check_delivery(bench);
+}
+
+// Sequencer states in STATUS bits 20:16
+constexpr uint32_t kStateCal = 7;
+constexpr uint32_t kStateRun = 11;
+constexpr uint32_t kStateHoldover = 16;
+constexpr uint32_t kStateReturn = 17;
+
+uint32_t sequencer_state(uint32_t status) { return status >> 16 & 0x1f; }
+
+// Longest time from the return of the recovered clock to a ready card, from
+// the state times in the sequencer table of the specification
+double return_bound(Testbench& bench)
+{
+    double lock = bench.options.number("pll_lock_us", 2) * kMicrosecond;
+    double relock = lock + 20.5 * kMicrosecond;
+    double window = 1024 * 20e3;
+
+    // loss seen, DRAIN, HOLD_ENTER, HOLD_LOCK, HOLD_TX and HOLD_BC, all started before the return
+    double entry = 0.16 * kMicrosecond + 0.32 * kMicrosecond + lock + relock + kMicrosecond + 1300 * kMicrosecond;
+
+    // 64 good windows in a row, counted from inside a window
+    double holdover = 65 * window;
+
+    // RETURN, RX_START, TX_START, downlink SYNC in 12 hunted and 16 PRESYNC frames, CAL
+    double back = relock + 0.8 * kMicrosecond + kMicrosecond + 28 * kBx + 180 * kMicrosecond;
+
+    // LOCK_WAIT and BC beside the scan that starts with the links, then 64 upstream frames without busy
+    double run = std::max(bench.orbit_time() + 1300 * kMicrosecond, kResyncBound) + 64 * kBx;
+    return entry + holdover + back + run;
+}
+
+// Poll STATUS until the sequencer is in a state
+bool wait_state(Testbench& bench, uint32_t state, double timeout)
+{
+    double limit = bench.now() + timeout;
+    while (bench.now() < limit && !bench.timed_out()) {
+        uint32_t status = 0;
+        if (bench.read_register("STATUS", status) && sequencer_state(status) == state) return true;
+        bench.run_for(0.25 * kMicrosecond);
+    }
+    return false;
+}
+
+// Stop onu_clk and both lanes at a random half-UI of a BX for a time, and
+// open the hard window of the loss; returns the time of the stop
+double stop_clock(Testbench& bench, double outage, std::vector<std::size_t>& windows)
+{
+    double stopped = -1;
+    auto previous = bench.onu.on_stop;
+    bench.onu.on_stop = [&bench, &stopped, previous, outage](double when) {
+        if (previous) previous(when);
+        stopped = when;
+        bench.onu.restart_at(when + outage);
+    };
+    int position = static_cast<int>(bench.random.below(24));
+    bench.onu.stop_at(bench.onu.last_frame().index + 2, position);
+    while (stopped < 0 && !bench.timed_out()) bench.run_for(kBx / 4);
+    bench.onu.on_stop = previous;
+
+    std::printf("  clock stopped at %.4f us, half-UI position %d of the BX, for %.3f us\n", stopped * 1e-6, position,
+                outage * 1e-6);
+    windows.push_back(bench.checker.open_window(stopped - kLatency - 4 * kBx, true, "clock loss"));
+    bench.disturb_card(stopped, "clock loss");
+    bench.checker.expect_busy(stopped + 2 * kMicrosecond, stopped + outage + 20 * kMicrosecond);
+    return stopped;
+}
+
+// The card comes back from a loss through HOLDOVER, RETURN and a calibration
+// into RUN, ready and not busy, within the bound of the sequencer's times
+bool check_return(Testbench& bench, const std::string& what, double back, std::vector<std::size_t>& windows,
+                  uint32_t holdovers_low, uint32_t holdovers_high)
+{
+    std::size_t trail_start = bench.status_trail().size();
+    double bound = return_bound(bench);
+    double remaining = std::max(back + bound - bench.now(), kMicrosecond);
+    std::printf("  %s: waiting up to %.1f us from the clock's return for a ready card\n", what.c_str(), bound * 1e-6);
+    bool ready = bench.wait_ready(remaining, what);
+
+    // States seen on the way, in order
+    std::vector<uint32_t> states;
+    for (std::size_t i = trail_start; i < bench.status_trail().size(); ++i) {
+        uint32_t state = sequencer_state(bench.status_trail()[i].second);
+        if (states.empty() || states.back() != state) states.push_back(state);
+    }
+    std::string seen;
+    for (uint32_t state : states) seen += " " + std::to_string(state);
+    std::printf("  %s: sequencer states seen%s\n", what.c_str(), seen.c_str());
+
+    uint32_t status = 0;
+    bench.expect(bench.read_register("STATUS", status), "STATUS read");
+    if (!ready) {
+        char text[320];
+        std::snprintf(text, sizeof text,
+                      "%s: the card is not back in RUN and ready within %.1f us of the clock's return, the bound of "
+                      "the sequencer's state times, without host action; STATUS 0x%08x (state %u), states seen%s",
+                      what.c_str(), bound * 1e-6, status, sequencer_state(status), seen.c_str());
+        bench.expect(false, text);
+        return false;
+    }
+    for (std::size_t window : windows) bench.checker.close_window(window, bench.now());
+    windows.clear();
+    std::printf("  %s: ready %.1f us after the clock's return, STATUS 0x%08x\n", what.c_str(),
+                (bench.now() - back) * 1e-6, status);
+
+    // HOLDOVER, then RETURN, then a calibration
+    std::size_t at = 0;
+    for (uint32_t step : {kStateHoldover, kStateReturn, kStateCal}) {
+        while (at < states.size() && states[at] != step) ++at;
+        if (at == states.size()) {
+            bench.expect(false, what + ": no state " + std::to_string(step) +
+                                    " on the way back (HOLDOVER 16, RETURN 17 and CAL 7 in turn); seen" + seen);
+            break;
+        }
+    }
+
+    // RUN with calibration finished and nothing left running
+    bench.expect(sequencer_state(status) == kStateRun && (status >> 6 & 3) == 3 && !(status >> 5 & 1) &&
+                     !(status >> 9 & 3),
+                 what + ": STATUS 0x" + hex(status) +
+                     " when ready, expected RUN, calibrated, crossing locked, no holdover, no calibration unit running");
+    uint32_t card_status = 0;
+    bench.expect(bench.read_register("CARD_STATUS", card_status), "CARD_STATUS read");
+    bench.expect(card_status == 0, what + ": CARD_STATUS 0x" + hex(card_status) + " when ready, expected not busy");
+    int leds = bench.bench.top().status_led;
+    bench.expect((leds & 7) == 1, what + ": status_led 0x" + std::to_string(leds) +
+                                      " when ready, expected calibrated and locked, no holdover, not busy");
+
+    uint32_t holdovers = 0;
+    bench.expect(bench.read_register("HOLDOVER_COUNT", holdovers), "HOLDOVER_COUNT read");
+    std::printf("  %s: HOLDOVER_COUNT %u, status_led 0x%x\n", what.c_str(), holdovers, leds);
+    bench.expect(holdovers >= holdovers_low && holdovers <= holdovers_high,
+                 what + ": HOLDOVER_COUNT " + std::to_string(holdovers) + ", expected " +
+                     std::to_string(holdovers_low) +
+                     (holdovers_high > holdovers_low ? " to " + std::to_string(holdovers_high) : std::string()));
+    return true;
+}
+
+// 5b: short losses of the recovered clock, in calibration and in RUN
+void clock_glitch(Testbench& bench)
+{
+    double outage_cal = bench.options.number("cal_outage_ns", 2000) * 1e3;
+    double repeat = bench.options.number("repeat_after_us", 0) * kMicrosecond;
+    bool quiet = bench.options.number("monitor_quiet", 0) != 0;
+    double measure = orbits(bench, "measure_orbits", 2);
+    std::vector<std::size_t> windows;
+    std::vector<LatencyStats> epochs;
+    uint32_t holdovers = 0;
+
+    // A loss some time into the first tx calibration
+    if (bench.options.has("cal_loss_us")) {
+        bench.set_started();
+        double hold = bench.options.number("reset_hold_us", 0.5);
+        std::printf("  power-on reset, released at %.3f us\n", hold);
+        bench.power_on_reset(hold * kMicrosecond);
+        if (!set_card_registers(bench)) return;
+        if (!wait_state(bench, kStateCal, bench.options.number("ready_timeout_us", 4000) * kMicrosecond)) {
+            bench.expect(false, "the sequencer never entered CAL in the bring-up");
+            return;
+        }
+        double entered = bench.now();
+        bench.run_for(bench.options.number("cal_loss_us", 20) * kMicrosecond);
+        uint32_t status = 0;
+        bench.expect(bench.read_register("STATUS", status) && sequencer_state(status) == kStateCal,
+                     "the sequencer left CAL before the planned loss");
+        std::printf("  CAL entered at %.3f us\n", entered * 1e-6);
+        double stopped = stop_clock(bench, outage_cal, windows);
+        if (!check_return(bench, "loss in CAL", stopped + outage_cal, windows, 1, 1)) return;
+        holdovers = 1;
+    } else if (!start_card(bench)) {
+        return;
+    }
+    bench.checker.set_marker_codes(0xf800);
+
+    double quiet_since = bench.now();
+    uint32_t changes_before = 0;
+    if (quiet) {
+        bench.expect(bench.read_register("LATENCY_CHANGE_COUNT", changes_before), "LATENCY_CHANGE_COUNT read");
+        check_monitor_quiet(bench, 0, quiet_since, "the bring-up");
+    }
+    bench.run_for(measure);
+    report_epoch(bench, holdovers ? "after the loss in CAL" : "before the losses", epochs);
+
+    // Losses in RUN, each one alone or followed by a second after the return
+    std::string list = bench.options.text("outages_ns", "");
+    int number = 0;
+    for (std::size_t start = 0; start < list.size();) {
+        std::size_t comma = list.find(',', start);
+        if (comma == std::string::npos) comma = list.size();
+        double outage = std::atof(list.substr(start, comma - start).c_str()) * 1e3;
+        start = comma + 1;
+        std::string what = "loss " + std::to_string(++number) + " in RUN";
+
+        double back = stop_clock(bench, outage, windows) + outage;
+        uint32_t low = holdovers + 1, high = holdovers + 1;
+        if (repeat > 0) {
+            bench.run_until(back + repeat);
+            back = stop_clock(bench, outage, windows) + outage;
+            what += " and its repeat";
+            high = holdovers + 2;
+        }
+        if (!check_return(bench, what, back, windows, low, high)) return;
+        bench.read_register("HOLDOVER_COUNT", holdovers);
+        if (quiet) check_monitor_quiet(bench, changes_before, quiet_since, what);
+        bench.run_for(measure);
+        report_epoch(bench, "after " + what, epochs);
     }
     check_delivery(bench);
 }
@@ -1558,6 +1919,7 @@ const std::vector<Scenario> kScenarios = {
     {"errors", errors},
     {"resets", resets},
     {"clock_loss", clock_loss},
+    {"clock_glitch", clock_glitch},
     {"latency", latency},
     {"return_links", return_links},
     {"timing_settings", timing_settings},

@@ -152,6 +152,7 @@ Testbench::Testbench(const Options& opts, int argc, char** argv)
                 bench.at(static_cast<Time>(std::ceil(when)), std::move(action));
             }, [this] { return now(); }),
       flash(bench.top(), flash_timing(opts), static_cast<uint64_t>(opts.number("seed", 1)) * 104729 + 7),
+      leds(bench.top()),
       boot(flash.flash),
       orbit_length_(static_cast<int>(opts.number("orbit_length", 64))),
       wall_limit_(opts.number("timeout_s", 1200)),
@@ -167,6 +168,7 @@ Testbench::Testbench(const Options& opts, int argc, char** argv)
     bench.add_source(&rgmii);
     bench.add_probe(&outputs);
     bench.add_probe(&rgmii_out);
+    bench.add_probe(&leds);
     if (opts.text("plant", "") == "latency") {
         outputs.shifted_link = 5;
         outputs.shift = 1.25 * kUi;
@@ -477,6 +479,7 @@ bool Testbench::wait_ready(double timeout, const std::string& reason)
         if (status != last_status) {
             std::printf("  %.3f us: STATUS 0x%08x (sequencer state %u)\n", now() * 1e-6, status, (status >> 16) & 0x1f);
             last_status = status;
+            if (read.done && !read.error) status_trail_.emplace_back(now(), status);
         }
     }
     // A card that never gets ready leaves its window open, so later frames are not judged.
@@ -526,6 +529,29 @@ void Testbench::track_interval_set(int code, double from, double to)
     track_interval_ = code;
     checker.track_interval_set(code, from, to);
     for (auto& driver : returns) driver->set_track_interval(code);
+}
+
+void LedWatch::sample(Time now)
+{
+    int level = top_.status_led;
+    if (level == level_) return;
+    changes_.emplace_back(static_cast<double>(now), level);
+    level_ = level;
+}
+
+double LedWatch::first_set(int bit, double from) const
+{
+    int before = 0;
+    for (const auto& change : changes_) {
+        if (change.first <= from) {
+            before = change.second;
+            continue;
+        }
+        if (before >> bit & 1) return from;
+        if (change.second >> bit & 1) return change.first;
+        before = change.second;
+    }
+    return (before >> bit & 1) ? from : -1;
 }
 
 void Testbench::power_on_reset(double hold)

@@ -120,6 +120,21 @@ private:
     uint64_t releases_ = 0;
 };
 
+// Changes of status_led, with their times
+class LedWatch : public Probe {
+public:
+    explicit LedWatch(Vttc_top& top) : top_(top) {}
+    void sample(Time now) override;
+
+    // First time at or after from at which the bit was set, negative if never
+    double first_set(int bit, double from) const;
+
+private:
+    Vttc_top& top_;
+    int level_ = -1;
+    std::vector<std::pair<double, int>> changes_;
+};
+
 class Testbench {
 public:
     Testbench(const Options& options, int argc, char** argv);
@@ -143,6 +158,7 @@ public:
     RegisterPort port;
     std::map<std::string, std::unique_ptr<ResetWatch>> resets;
     FlashPort flash;
+    LedWatch leds;
     DualBoot boot;
     std::vector<BootResult> boots;
     std::vector<double> programn_times;
@@ -173,6 +189,8 @@ public:
     // Run until ready, marking the time before as a hard window
     bool wait_ready(double timeout, const std::string& reason);
     double ready_since() const { return ready_since_; }
+    // Every change of STATUS that wait_ready saw, with its time
+    const std::vector<std::pair<double, uint32_t>>& status_trail() const { return status_trail_; }
 
     // Register access, running the simulation until it ends
     RegisterPort::Result access(bool write, uint32_t address, uint32_t data, double timeout = 20e6);
@@ -256,6 +274,7 @@ private:
     std::size_t power_window_ = 0;
     bool power_window_open_ = true;
     double ready_since_ = -1;
+    std::vector<std::pair<double, uint32_t>> status_trail_;
     double multi_hot_ = 0;
     std::map<std::pair<uint32_t, int>, uint16_t> forced_;
     ttc::Random code_random_;
