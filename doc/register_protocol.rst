@@ -414,18 +414,23 @@ follows these rules never causes one.
 The round trip only holds for a message that the link block can send, so the
 link block tells the senders when its framers take requests. They do not while
 the links drain, during a tx reset and until the TIMING sender has measured one
-orbit from two BX 0 after it, which is up to two orbits (178 us at 3,564 BX).
-Every link start has this wait: at power-up, after every tx reset and on
-entering and leaving holdover. The level crosses into eth_tx_clk through two
-flops. A message that falls due while the link block does not take requests is
-not sent, and the sender goes on as though the link had lost it. A sender in
-DRAIN or SYNCING therefore sends its SYNC within one timer period after the
-link block opens, and one SYNC leaves per link start. A request that falls due
-meanwhile ends with TIMEOUT and the requests behind it with UNAVAILABLE, as on
-a silent link, so T_exec holds whatever the link block does. A message that was
-already in the link block when it stopped is lost with the tx reset, and one
-already on the line is executed at the front-end within 4 us while its reply is
-lost as the return links restart. The timer covers both.
+orbit from two BX 0 after it. When the crossing locks, the bunch count jumps to
+the BX 0 of the downlink. That BX 0 ends no orbit and is not measured, because
+the framers would otherwise take the cut orbit as the orbit length and hold a
+request back for most of the next orbit, far longer than the link timer. The
+wait is therefore up to one orbit after the lock, and up to about two orbits
+after a tx reset (178 us at 3,564 BX). Every link start has this wait: at
+power-up, after every tx reset and on entering and leaving holdover. The level
+crosses into eth_tx_clk through two flops. A message that falls due while the
+link block does not take requests is not sent, and the sender goes on as though
+the link had lost it. A sender in DRAIN or SYNCING therefore sends its SYNC
+within one timer period after the link block opens, and one SYNC leaves per
+link start. A request that falls due meanwhile ends with TIMEOUT and the
+requests behind it with UNAVAILABLE, as on a silent link, so T_exec holds
+whatever the link block does. A message that was already in the link block
+when it stopped is lost with the tx reset, and one already on the line is
+executed at the front-end within 4 us while its reply is lost as the return
+links restart. The timer covers both.
 
 =============================================== ========
 Worst link round trip                           Time

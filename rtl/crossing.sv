@@ -67,6 +67,7 @@ module crossing
   output logic [15:0]       tx_code,
   output logic              tx_bc0,
   output logic [11:0]       tx_bunch,
+  output logic              tx_bunch_jump,
   output logic [31:0]       tx_orbit,
   output logic              tx_hbf_start,
   output logic              tx_stf_start,
@@ -513,6 +514,7 @@ module crossing
       tx_code        <= '0;
       tx_bc0         <= 1'b0;
       tx_bunch       <= '0;
+      tx_bunch_jump  <= 1'b0;
       tx_orbit       <= '0;
       tx_hbf_start   <= 1'b1;
       tx_stf_start   <= 1'b1;
@@ -549,6 +551,7 @@ module crossing
         if (emit_take) begin
           tx_bunch     <= emit_entry.bunch;
           tx_bc0       <= emit_entry.bunch == '0;
+          tx_bunch_jump <= emit_lock && emit_entry.bunch != bunch_next;
           tx_orbit     <= emit_entry.orbit;
           tx_hbf_start <= emit_entry.hbf_start;
           tx_stf_start <= emit_entry.stf_start;
@@ -564,6 +567,7 @@ module crossing
         end else begin
           tx_bunch <= bunch_next;
           tx_bc0   <= orbit_wrap;
+          tx_bunch_jump <= 1'b0;
           if (orbit_wrap) begin
             tx_orbit     <= tx_orbit + 1'b1;
             orbit_in_hbf <= next_orbit_in_hbf;

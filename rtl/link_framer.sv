@@ -9,6 +9,7 @@ module timing_sender (
   input  logic        bx_strobe,
   input  logic        bc0,
   input  logic [11:0] bunch,
+  input  logic        bunch_jump,
   input  logic [31:0] orbit,
   input  logic        hbf_start,
   input  logic        stf_start,
@@ -61,9 +62,14 @@ module timing_sender (
 
       if (bc0) begin
         // Measure the orbit that just ended
-        seen_bc0     <= 1'b1;
-        length_valid <= seen_bc0;
-        orbit_length <= 13'(previous_bunch) + 13'd1;
+        // Skip the BX 0 that the count jumps to when the crossing locks. It
+        // ends no orbit, and its cut length would hold requests back for most
+        // of the next orbit.
+        seen_bc0 <= 1'b1;
+        if (!bunch_jump) begin
+          length_valid <= seen_bc0;
+          orbit_length <= 13'(previous_bunch) + 13'd1;
+        end
 
         // Start the TIMING message, whose first symbol is the top of its type
         shifter <= {MSG_TIMING, orbit, hbf_length, stf_count, track_interval, stf_start, hbf_start} << 2;

@@ -396,6 +396,7 @@ module ttc_top
   logic [15:0]       tx_code;
   logic              tx_bc0;
   logic [11:0]       tx_bunch;
+  logic              tx_bunch_jump;
   logic [31:0]       tx_orbit;
   logic              tx_hbf_start;
   logic              tx_stf_start;
@@ -487,6 +488,7 @@ module ttc_top
     .tx_code              (tx_code),
     .tx_bc0               (tx_bc0),
     .tx_bunch             (tx_bunch),
+    .tx_bunch_jump        (tx_bunch_jump),
     .tx_orbit             (tx_orbit),
     .tx_hbf_start         (tx_hbf_start),
     .tx_stf_start         (tx_stf_start),
@@ -581,6 +583,7 @@ module ttc_top
     .tx_code          (tx_code),
     .tx_bc0           (tx_bc0),
     .tx_bunch         (tx_bunch),
+    .tx_bunch_jump    (tx_bunch_jump),
     .tx_orbit         (tx_orbit),
     .tx_hbf_start     (tx_hbf_start),
     .tx_stf_start     (tx_stf_start),

@@ -132,6 +132,7 @@ module links_tb;
     .tx_code          (tx_code),
     .tx_bc0           (tx_bc0),
     .tx_bunch         (tx_bunch),
+    .tx_bunch_jump    (1'b0),
     .tx_orbit         (tx_orbit),
     .tx_hbf_start     (tx_hbf_start),
     .tx_stf_start     (tx_stf_start),
