@@ -1168,7 +1168,9 @@ The sequencer runs on ctrl_clk. Its state is in STATUS bits 20:16.
        unlock that lasts 32 cycles (640 ns) returns to PLL_RESET, each
        through DRAIN. A lost recovered clock unlocks PLL_TX first but is
        detected within this time, so it enters HOLD_ENTER through DRAIN
-       with the PLL_TX phase and the park kept.
+       with the PLL_TX phase and the park kept. The links drain from the
+       moment PLL_TX is seen unlocked, because PLL_TX moves its phase as
+       soon as a recovered clock that stopped for a short time comes back.
      -
    * - 12
      - HOLD_ENTER

@@ -531,7 +531,12 @@ module sequencer
 
   assign rx_reset_request = rx_hold || rx_soft_reset || rx_soft_timer != 0;
   assign tx_reset_request = tx_hold || tx_soft_start || tx_soft_timer != 0;
-  assign tx_draining      = state == S_DRAIN || tx_soft_reset || tx_drain_timer != 0;
+  // Drain the links as soon as PLL_TX unlocks in RUN. A stopped recovered
+  // clock unlocks it within a few of its periods, and PLL_TX moves its phase
+  // as soon as a clock comes back, so after a short loss the links must be
+  // drained before the loss detector or UNLOCK_CYCLES decide what follows.
+  assign tx_draining      = state == S_DRAIN || tx_soft_reset || tx_drain_timer != 0 ||
+                            (state == S_RUN && !tx_locked);
 
   always_ff @(posedge ctrl_clk or posedge ctrl_rst)
     if (ctrl_rst) begin
