@@ -54,7 +54,7 @@ Other targets run outside CI:
 | command | what it does |
 |---|---|
 | `make model` | the Murphi models of the slow-control transaction protocol (about 15 minutes) |
-| `make pnr SEED=n` | full-size place and route on one seed, with the timing summary (every clock judged against its required frequency), clock-tree report and placement picture |
+| `make pnr SEED=n` | full-size place and route on one seed (router2, with the floorplan of `flow/floorplan.py`), with the timing summary (every clock judged against its required frequency), clock-tree report and placement picture |
 | `make pnr-seeds` | seeds 1 to 4 side by side |
 | `make coverage` | line coverage of the RTL from the CI set, per file and in total, in `build/coverage/report.md`; the primitive models are listed but not counted |
 | `make four-state` | Icarus four-state run of the synthesized card netlist for 1.6 ms after reset, failing on any unknown output; a planted uninitialised register is shown to fail first (about an hour) |
@@ -75,103 +75,88 @@ row's top-level testbench stops at the first failure of a case not in
 build's Verilator dependency list does not name the faulty file, because it
 would compile the same sources as the clean run.
 
-From a clean clone of 62e8273, on 4 cores of a machine that four
-place-and-route runs and a long run also loaded, `.ci/run` passed every stage
-but the top-level testbench (lint, constraints, script tests, model tests,
-primitive tests, unit tests, synthesis, pack and the planted faults), whose
-cases `field-load` and `ethernet` failed on two testbench faults that commit
-8e182b8 fixes: the stop window of a reconfiguration opened after the drain
-that now precedes PROGRAMN, and the Ethernet case's TRACK_INTERVAL writes
-over Ethernet were not announced to the TIMING check. Both cases were run
-again on 8e182b8 (see the known issues). The stages took up to 776 s
-(synthesis) and the testbench about 25 minutes, so CI now takes about 30
-minutes, over the 20 aimed at (runs/ci_time.md has the earlier figures).
+From a clean clone of ddf5593, on 4 cores of a machine that a release-set
+run of 9 jobs and four place-and-route runs also loaded, `.ci/run` passed
+every stage in about 27 minutes: lint, constraints (31 checks), script tests
+(45), model tests, primitive tests (67), unit tests, synthesis (521 s), pack,
+the planted faults (3 of 3 caught) and the top-level testbench (37 scenarios
+in 1,551 s). Commit 4cecd43 changes the sequencer's drain, and its CI cases
+`resets` and `clock-loss` passed on it beside the release set; CI still takes
+over the 20 minutes aimed at (runs/ci_time.md has earlier figures).
 
 ## Targets
 
 Targets are the customer's and are never eased. Each figure names the run and
-commit that produced it.
+commit that produced it. The release set and the full-size runs are of commit
+4cecd43; later commits change only documents and runs/.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| pin-to-pin latency L | one value, at most 200 ns (96 UI) | 88.09 to 88.41 UI (183.2 to 183.8 ns) over the CI set, the release Ethernet cases and 117 long-run trials | CI set at 62e8273 (field-load and ethernet at 8e182b8); release cases at f840107; runs/long_run.md |
-| latency spread across 16 links | within 1 UI (2.079 ns) | at most 199 ps in one BX | same |
-| latency after every reset, clock loss and image load | identical | one L through the rx, tx and ctrl resets, two clock losses per case, a reconfiguration (`field-load`, 88.21 to 88.29 UI before and after) and power cuts during a field load | CI set; runs/field_load.md |
-| 10,000 resets and clock losses | one latency value | not met: the first 117 trials of the short set ran (clock loss, rx, tx and ctrl resets and power cycles in turn, each on a new image), all passed, with L from 88.092 to 88.414 UI over 3,744 link latencies and at most 449 ps within one trial; the real-figure trial 0 was stopped unfinished | runs/long_run.md, commit fa07176 |
-| triggers | every BX on all 16 links, no accepted trigger lost | met in every CI case, including return-link drift of 20 ps/us at the shortest tracking interval (`sequence`) | CI set |
-| every clock met, hold too | committed seed and one of three others, all four reported | not met. The card with the Ethernet unit routed on two seeds of an earlier snapshot: tx_clk 108.4 and 108.5 MHz, eth_tx_clk 96.3 and 92.2 MHz (both fail), rx_clk, eth_rx_clk and ctrl_clk met, no hold violation. On the final RTL routing had not finished on any of the four seeds when the work landed; the placer's estimates were tx_clk 73.6 to 88.7 MHz and eth_tx_clk 82.9 to 91.8 MHz | runs/pnr-7, commit fa07176 (and the snapshot it describes) |
-| 36 LVDS pairs, 17 outputs | the board's pairs | 36 pairs: the tx phase sampler sits in the `onu_clk` pad's own I/O cell, and the loopback pair is gone | runs/lvds_pairs.md, commit bd2e0b2 |
-| Ethernet budget | worst case within the gigabit line, with margin | 53.8 MB/s on the wire (43.0%), margin 57%; the record datagram is one 16-byte summary per link and orbit (3.8 MB/s) whatever the front-ends send | doc/register_protocol.rst (Byte-rate limiter and Ethernet budget) |
-| limited reply bytes (R6) | within LIMIT_RATE x T + 3,076 over every window | worst excess -0.8 bytes; 9,084 to 11,102 bytes per 200 us window against 13,076, with one-request and 120-request datagrams; RX_DROP_COUNT +1,601 under the flood | `saturation`, commit f840107 |
-| one front-end flooded (R7) | retry answers, no lost or repeated write, other links unaffected | 98 QUEUE_FULL answers sent again, no lost or repeated write, other links answered within 86 us | `flood-link0`, commit f840107 |
-| Ethernet stall at full trigger rate (R9b) | records dropped and counted, busy never raised by them | passed: every front-end sends BUFFER messages back to back while a code passes in every BX; an eth_tx reset stops the transmitter and clears the monitor; RECORD_LOST_COUNT 36,735 after it, no link record dropped, no code rejected without a busy that excuses it | `eth-stall`, testbench of 8e182b8 |
-| register access in each domain's reset and clock loss (R9c) | a timed-out access never runs later | passed: rx, tx and ctrl resets and a clock loss | `access-resets`, commit f840107 |
-| field load | a load that fails at any point leaves a card that boots; no reconfiguration without a verified image | power cuts during erase and programming boot the golden image and the load can be repeated; a one-bit error is refused at verify; the golden slot refused; RECONFIGURE without verify refused; a ctrl reset during programming recovers (8 release cases, 2 CI cases) | runs/field_load.md; release cases rerun at 6087aef plus the drain of 3a0a4b8 |
+| pin-to-pin latency L | one value, at most 200 ns (96 UI) | 88.100 to 88.406 UI (183.2 to 183.8 ns) over the release set; 88.092 to 88.414 UI over 117 long-run trials of fa07176 | release set, commit 4cecd43 (runs/release_set.md); runs/long_run.md |
+| latency spread across 16 links | within 1 UI (2.079 ns) | at most 202 ps in one BX | release set, 4cecd43 |
+| latency after every reset, clock loss and image load | identical | one L through rx, tx, ctrl and repeated resets, 26 clock losses covering the 24 half-UI positions of the BX, losses of 200 ns to 20 us in RUN and in CAL, a reconfiguration and power cuts during a field load | release set, 4cecd43; runs/card_faults.md |
+| 10,000 resets and clock losses | one latency value | not met: 117 trials of the short set ran on fa07176 (before the mends of runs/card_faults.md), all passed, L 88.092 to 88.414 UI; none on 4cecd43 | runs/long_run.md |
+| triggers | every BX on all 16 links, no accepted trigger lost | met in every passing case of the CI and release sets, including full orbits (`steady-full`), return-link drift and the shortest tracking interval | release set and CI, 4cecd43 |
+| every clock met, hold too | committed seed and one of three others, all four reported | not met: tx_clk 78.6 to 88.6 MHz, eth_tx_clk 80.0 to 86.1 MHz, eth_rx_clk 108.6 to 128.6 MHz (met on seed 4 only), rx_clk 98.6 to 116.0 MHz, ctrl_clk met, no hold violation, on seeds 1 to 4 | runs/pnr-8, commit 4cecd43 |
+| 36 LVDS pairs, 17 outputs | the board's pairs | 36 pairs; the tx phase sampler is the `onu_clk` pad's I/O cell, checked in every routed seed | runs/lvds_pairs.md; runs/pnr-8 |
+| Ethernet budget | worst case within the gigabit line, with margin | 53.8 MB/s on the wire (43.0%), margin 57% | doc/register_protocol.rst (Byte-rate limiter and Ethernet budget) |
+| limited reply bytes (R6) | within LIMIT_RATE x T + 3,076 over every window | worst excess -0.8 bytes; 9,084 to 10,934 bytes per 200 us window against 13,076, with one-request and 120-request datagrams; RX_DROP_COUNT +1,601 under the flood | `saturation`, 4cecd43 |
+| one front-end flooded (R7) | retry answers, no lost or repeated write, other links unaffected | 98 QUEUE_FULL answers sent again, no lost or repeated write, other links answered within 85.9 us | `flood-link0`, 4cecd43 |
+| Ethernet stall at full trigger rate (R9b) | records dropped and counted, busy never raised by them | passed: every front-end sends BUFFER messages back to back while a code passes in every BX; RECORD_LOST_COUNT 36,735 after the eth_tx reset, no link record dropped, no code rejected without a busy that excuses it | `eth-stall`, 4cecd43 |
+| register access in each domain's reset and clock loss (R9c) | a timed-out access never runs later | passed: rx, tx and ctrl resets and a clock loss; accesses in them end TIMEOUT and do not run later | `access-resets`, 4cecd43 |
+| field load | a load that fails at any point leaves a card that boots; no reconfiguration without a verified image; reachable from the host | power cuts during erase and programming boot the golden image and the load can be repeated; a one-bit error is refused at verify; RECONFIGURE without verify refused; ctrl resets during programming recover; the whole load through the register protocol (PROGRAMN 999.2 us after RECONFIGURE, IMAGE_ID 0x52540001 after it); 10 release cases and 2 CI cases passed | release set and CI, 4cecd43; runs/field_load.md |
+| front-end slow control at every link start | a reply completes only its own request; no LINK_ERROR_COUNT from a front-end that follows the rules | met: every OK FE_READ returned the front-end's own value, LINK_ERROR_COUNT 0 on every link after bring-up, three tx resets and a return from holdover, one SYNC per link start at 544 and 3,564 BX | `link-start-544`, `link-start-3564`, 4cecd43 |
 | tracking interval | default of at most 2% of the return channel | 4,096 frames by default, 1.03% (1.27% at most) | doc/specification.rst (Drift and the tracking interval) |
-| timing margin | link block and return-link unit at 160 MHz or more out of context; 10% on tx_clk and rx_clk at full size | return-link unit 188.1 to 195.0 MHz; link block 147.7 to 162.0 MHz (seed 3 misses); full size not met (see the row above) | runs/unit_timing.md; runs/pnr-7 |
-| testbench line coverage | 90% | not measured on this commit; 92.7% at ad55d41, before the Ethernet unit | `make coverage` |
+| timing margin | link block and return-link unit at 160 MHz or more out of context; 10% on tx_clk and rx_clk at full size | return-link unit 188.1 to 195.0 MHz and link block 147.7 to 162.0 MHz out of context (an earlier RTL); full size not met | runs/unit_timing.md; runs/pnr-8 |
+| testbench line coverage | 90% | 95.5% (5,392 of 5,649 RTL lines) over the CI set | `make coverage`, commit 4cecd43 |
 | error rates | from the model | doc/error_rates.rst, all model checks pass | `ttcmodel rates --seed 1`, commit 6187143 |
-| slow-control protocol | model-checked | `make model`: 23 passed, 0 failed (not rerun for the engine as built) | runs/murphi.md |
+| slow-control protocol | model-checked | `make model`: 26 passed, 0 failed, with the SYNC's own sequence number and late replies | commit 6076aba |
 
 ## Known issues
 
 Missed targets and failing tests:
 
-- Every clock is not met at full size with the Ethernet unit in. On an earlier
-  snapshot of the Ethernet branch (two seeds routed) tx_clk reached 108.4 and
-  108.5 MHz against 120.25 and eth_tx_clk 96.3 and 92.2 MHz against 125, with
-  no hold violation. The worst paths ran from the record unit's summary update
-  (since pipelined) and from the slow-control request crossing into the link
-  block's room select (since given register slices), with most of each path in
-  routing: the Ethernet unit is placed across the middle of the die and splits
-  the right-side links. On the final RTL (fa07176) the four seeds had not
-  finished routing after 45 minutes, and the placer's estimates (tx_clk 73.6
-  to 88.7 MHz, eth_tx_clk 82.9 to 91.8 MHz) say they would miss too
-  (runs/pnr-7). The 10% margin on tx_clk and rx_clk is not met either. A
-  placement region for the Ethernet unit near its top-bank pins, a smaller
-  link-block register decoder and routed runs on a quiet machine come next.
+- Every clock is not met at full size. On commit 4cecd43 (runs/pnr-8) tx_clk
+  reached 78.6 to 88.6 MHz against 120.24 and eth_tx_clk 80.0 to 86.1 MHz against 125
+  on seeds 1 to 4, with no hold violation, all four seeds routed. Routing is 80 to 96% of
+  each worst path. The tx and eth_tx resets are synchronous nets with
+  thousands of loads on general routing, the Ethernet request slice's ready is
+  a combinational round trip through all 16 framers, and the downlink
+  decoder's slot-message match limits rx_clk. Three flows have now missed:
+  router1 did not finish routing in 80 minutes (runs/pnr-7), router2 alone
+  diverged, and router2 with the Ethernet floorplan routes but misses.
+  Reset trees on global or registered per-unit buffers, a registered request
+  space and a pipelined message match are RTL changes not yet made. The 10% margin on
+  tx_clk and rx_clk is not met either.
 - The link block alone reaches 160.4 and 162.0 MHz out of context on seeds 1
-  and 2 but 147.7 MHz on seed 3, below the 160 MHz aimed at; its worst path
-  there is the register port's address decode to `reg_rdata` (runs/unit_timing.md).
-  The return-link unit meets it on all three seeds (188.1 to 195.0 MHz).
-- The long run of 10,000 resets and clock losses has not been run in full.
-  The first 117 trials of the short set ran on fa07176 and passed (runs/long_run.md), but
-  not the 1,000 asked for, because the machine was shared with four
-  place-and-route runs and CI. A trial costs about 49 s of processor time on a quiet
-  machine with two waits shortened through parameters of `ttc_top`
-  (`PRESENT_WINDOWS` 2 instead of 64 frequency windows, `BC_MEASURE_BX` 16
-  instead of 256 BX per bunch clock step) and a PLL lock of 2 us, so 10,000
-  trials need about nine hours on 15 cores, not the four aimed at. Every 499th
-  trial runs at the real figures and the data-sheet lock of 15 ms and costs
-  about 70 minutes. The tx phase calibration, about 45% of a trial, is kept at
-  its real length (runs/long_run.md).
-- The release case `field-load-traffic` failed on the testbenches of 3103498
-  and 62e8273, because the testbench opened its stop window only when it saw
-  PROGRAMN, after the front-ends had already judged the frames of the 320 ns
-  drain that now precedes it. Since 8e182b8 the window opens before the
-  drain; the CI case `field-load` passes with it, and `field-load-traffic`
-  was not run again.
-- The release case `eth-stall` (R9b) first failed at f840107 on checks of
-  the record summary's byte layout and of the record datagram count across an
-  eth_tx reset, both testbench faults against the specification; it passes on
-  the testbench of 8e182b8. The other release cases of this round ran once,
-  on the commits the targets name, not on the final commit.
-- The release set has not been run in full on one commit. Its cases
-  `stalls-disabled-links` (200 orbits with links 0 and 15 disabled) and
-  `short-orbit-548` (100 orbits of 548 BX, the shortest legal orbit that is
-  not a whole number of slot rounds) passed on the RTL of d5ea127, with L
-  from 88.212 to 88.347 UI.
+  and 2 but 147.7 MHz on seed 3, below the 160 MHz aimed at (the RTL of an
+  earlier commit, runs/unit_timing.md). The return-link
+  unit meets it on all three seeds (188.1 to 195.0 MHz).
+- The long run of 10,000 resets and clock losses has not been run in full,
+  and not at all on 4cecd43. The first 117 trials of the short set ran on
+  fa07176 and passed (runs/long_run.md). A trial costs about 49 s of processor
+  time on a quiet machine with two waits shortened through parameters of
+  `ttc_top` (`PRESENT_WINDOWS` 2 instead of 64 frequency windows,
+  `BC_MEASURE_BX` 16 instead of 256 BX per bunch clock step) and a PLL lock of
+  2 us, so 10,000 trials need about nine hours on 15 cores. Every 499th trial
+  runs at the real figures and the data-sheet lock of 15 ms and costs about 70
+  minutes.
+- Two release cases fail on 4cecd43 (runs/release_set.md), both as on
+  d5ea127. `resets-all` asks the resets scenario for an eth domain reset,
+  which the scenario cannot make, after its rx, tx and ctrl resets passed;
+  the eth_rx and eth_tx resets run in the CI case `ethernet` instead.
+  `return-links-long` reaches RUN but reads busy at every check of its
+  bring-up until its 4,000 us limit, with front-end busy bursts from 10 us
+  on; the cause was not analysed.
 - Seed 4 of the link unit test fails and is listed in `tests/unit/links/run.sh`,
   which requires it to keep failing. With about 400 ps of transition jitter
   (zones of about 34 taps) and 20 ps/us of drift, a sweep sees the soft zone
   late in the gap frames, and frames were corrected on two links. The
   specification covers zones of up to 12 taps (about 240 ps of peak-to-peak
   jitter).
-- CI now takes about 30 minutes on 4 cores, over the 20 aimed at: the
+- CI takes about 27 minutes on 4 cores, over the 20 aimed at: the
   Ethernet cases (`ethernet`, `protocol-a`, `protocol-b`) and the field-load
   cases add about 2,500 core-seconds to the top-level set.
-- Line coverage was not measured after the Ethernet unit, the flash updater
-  and the tracking-interval change went in.
 - The netlist smoke test and the four-state run were not run on this commit.
   The project's DP16KD model in `tests/netlist` handles only 36-bit ports in
   NOREG mode, and the history (2-bit write, 1-bit read ports) and the request
@@ -185,10 +170,12 @@ Findings open from the review (doc/design_review.rst):
   cycles. At long tracking intervals a front-end that sends BUFFER messages
   back to back (7.86 M per second) fills its record buffer, and an SC_REPLY
   can wait behind up to 512 records (68 us), longer than the 20 us link timer,
-  so its request ends TIMEOUT and a late SYNC reply can complete the next
-  request with data 0. Replies must go ahead of records in the link block.
-  Not fixed; a front-end that sends its records at the specified rates (one
-  ACK per heartbeat frame, buffer status when it changes) does not meet it.
+  so its request ends TIMEOUT and the late reply counts in LINK_ERROR_COUNT.
+  Since a SYNC takes a sequence number of its own, a late reply can no longer
+  complete another request. Replies must still go ahead of records in the
+  link block; not done. A front-end that sends its records at the specified
+  rates (one ACK per heartbeat frame, buffer status when it changes) does not
+  meet it.
 - F3: only an image that fails to configure falls back to the golden image.
   An update image with a good CRC whose Ethernet does not work on the board
   loads after every reconfiguration and power cycle, and no host can reach
@@ -206,9 +193,28 @@ Parts not built:
 
 Deviations and weaknesses found:
 
-- The device is fuller than planned: 36,378 LUT4, 6,043 CCU2C and 739 LUT-RAM
-  blocks pack into about 57,000 logic cells (about 68% of the LFE5U-85F) against the
-  58% of the plan, with 34,205 flip-flops and 88 DP16KD. About 7,700 LUT4 of
+- The links drain from the moment the sequencer sees PLL_TX unlocked in RUN,
+  which in the project's PLL model is within four reference periods of a
+  stop, so that the links are quiet before PLL_TX moves onto a clock that
+  comes back. A real PLL_TX whose lock output falls later than about 100 ns
+  after a stop would let a loss of about 200 ns cut frames again; the data
+  sheet's figure was not checked.
+- The rx-side checks of the latency monitor count only if the rx domain is
+  still seen out of reset one cycle later. That covers a skew of one cycle
+  between the rx reset's synchronizer and the write-index samplers, argued
+  from their two-flop paths, not shown under metastability.
+- A request that falls due while the link block does not take requests ends
+  TIMEOUT although it was never sent, where UNAVAILABLE would be more exact.
+  It is executed at most once, as the specification requires.
+- If the crossing locked more than one orbit after a tx release (downlink not
+  yet in SYNC), BX 0 would move while the link block takes requests, and a
+  request on the line then could meet the TIMING message. Not seen, and not
+  tested.
+
+- The device is fuller than planned: 36,939 LUT4, 6,066 CCU2C and 771 LUT-RAM
+  blocks pack into 58,669 logic cells (70.1% of the LFE5U-85F, commit
+  4cecd43) against the 58% of the plan, with 34,430 flip-flops and 88
+  DP16KD. About 7,700 LUT4 of
   the growth is link-block register logic that synthesis folded away while
   the register bus was idle. The Ethernet unit alone is about 9,600 LUT4.
 - nextpnr 0.11.1 aborts routing on any DCSC, so the PLL_TX reference is
