@@ -75,14 +75,13 @@ row's top-level testbench stops at the first failure of a case not in
 build's Verilator dependency list does not name the faulty file, because it
 would compile the same sources as the clean run.
 
-From a clean clone of ddf5593, on 4 cores of a machine that a release-set
-run of 9 jobs and four place-and-route runs also loaded, `.ci/run` passed
-every stage in about 27 minutes: lint, constraints (31 checks), script tests
-(45), model tests, primitive tests (67), unit tests, synthesis (521 s), pack,
-the planted faults (3 of 3 caught) and the top-level testbench (37 scenarios
-in 1,551 s). Commit 4cecd43 changes the sequencer's drain, and its CI cases
-`resets` and `clock-loss` passed on it beside the release set; CI still takes
-over the 20 minutes aimed at (runs/ci_time.md has earlier figures).
+From a clean clone of 1ed649b, on 4 cores of an otherwise quiet machine,
+`.ci/run` passed every stage in about 19 minutes: lint, constraints (31
+checks), script tests (45), model tests, primitive tests (67), unit tests,
+synthesis (294 s), pack, the planted faults (3 of 3 caught) and the top-level
+testbench (37 scenarios in 1,099 s). A clean clone of ddf5593 took about 27
+minutes on a machine that a release-set run and four place-and-route runs
+also loaded (runs/ci_time.md has earlier figures).
 
 ## Targets
 
@@ -154,9 +153,10 @@ Missed targets and failing tests:
   late in the gap frames, and frames were corrected on two links. The
   specification covers zones of up to 12 taps (about 240 ps of peak-to-peak
   jitter).
-- CI takes about 27 minutes on 4 cores, over the 20 aimed at: the
-  Ethernet cases (`ethernet`, `protocol-a`, `protocol-b`) and the field-load
-  cases add about 2,500 core-seconds to the top-level set.
+- CI takes about 19 minutes on 4 cores of a quiet machine, within the 20
+  aimed at, but about 27 on a loaded one: the Ethernet cases (`ethernet`,
+  `protocol-a`, `protocol-b`) and the field-load cases add about 2,500
+  core-seconds to the top-level set.
 - The netlist smoke test and the four-state run were not run on this commit.
   The project's DP16KD model in `tests/netlist` handles only 36-bit ports in
   NOREG mode, and the history (2-bit write, 1-bit read ports) and the request
