@@ -388,26 +388,29 @@ after the review.
      - Test or run
      - Status
    * - E1
-     - With tracking periods of 2,100 frames a front-end that sends BUFFER
-       messages back to back delivers 7.86 M records per second. The link
-       block hands over one record or reply of a link every 16 tx_clk cycles,
-       7.51 M per second, so the link's record buffer fills to 512 records
-       and an SC_REPLY waits behind them for 68 us, longer than the 20 us link
-       timer. The request is sent again and ends with TIMEOUT. The SYNCs sent
-       after it are answered late too, and a late SYNC reply carries the
-       sequence number of the next request with status OK, so it completes
-       that request with data 0 before the front-end has answered it.
+     - At the default tracking period of 4,096 frames (and at any period of
+       768 frames or more) a front-end that sends BUFFER messages back to
+       back delivers about 7.9 M records per second. The link block handed
+       over one record or reply of a link every 16 tx_clk cycles, 7.51 M per
+       second, and a reply waited in the link's record buffer behind every
+       record that came before it, so the buffer filled to 512 records, a
+       reply waited up to 68 us, past both link timer periods, reads of that
+       link ended TIMEOUT and UNAVAILABLE, and LINK_ERROR_COUNT and
+       RECORD_DROP_COUNT rose. A late SYNC reply could also complete the
+       next request with data 0.
      - major
-     - Replies ahead of records in the link block, so that a reply never
-       waits for a record and the round trip of 10.6 us holds whatever the
-       tracking period.
-     - Top-level case with 2,100-frame tracking periods and a front-end that
-       floods BUFFER messages while FE_READ and FE_WRITE requests run on its
-       link. Every request must end OK with the front-end's data, with
-       ``LINK_ERROR_COUNT`` at 0.
-     - open: replies still wait behind records. A SYNC now takes a sequence
-       number of its own, so a late reply is counted and dropped and never
-       completes another request (``make model``, late replies)
+     - Each link keeps its replies in a buffer of their own, handed over
+       independently of its records, and folds its BUFFER records into one
+       group that the record datagram's summary adds up. A SYNC takes a
+       sequence number of its own, so a late reply is counted and dropped.
+     - CI case ``return-flood`` and release cases ``return-flood-long`` and
+       ``return-flood-all``: the front-end of link 5, or of every link,
+       sends BUFFER messages back to back at the default tracking period
+       while FE_READs of link 5 run. Every read must end OK with the
+       front-end's data within the round trip, ``LINK_ERROR_COUNT`` and
+       ``RECORD_DROP_COUNT`` must stay 0 and every BUFFER message must be
+       counted in the record datagrams.
+     - fixed
    * - E2
      - T_exec = 256 x 2 x 21 us = 10.8 ms counts two link timer periods per
        request. A request that times out twice ends with a SYNC, and the next

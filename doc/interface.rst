@@ -862,7 +862,10 @@ table says otherwise. They wrap at 2^32 and clear with the tx domain.
        TRACK messages that do not fall on the link's schedule.
    * - 0xA
      - RECORD_DROP_COUNT
-     - Records dropped because the record buffer was full.
+     - Records and replies dropped in the link block: an ACK record that
+       found the link's queue of 512 full, a BUFFER record that found its
+       group at 65,535 records, and a reply that found both places of the
+       link's reply buffer taken.
    * - 0xB
      - SCAN_COUNT
      - Scans started.
@@ -871,7 +874,10 @@ table says otherwise. They wrap at 2^32 and clear with the tx domain.
      - Sweeps made in tracking gaps.
    * - 0xD
      - QUEUE_LEVEL
-     - Records waiting in the record buffer.
+     - ACK records in the link's queue and replies waiting in the link
+       block. The record being offered for hand-over is not counted, and
+       BUFFER records, which are folded into the link's group, are not
+       counted either.
    * - 0xE
      - REQUEST_LEVEL
      - Slow-control messages waiting in the link framer's queue of 16. The

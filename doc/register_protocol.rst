@@ -458,8 +458,8 @@ request's address and data. A SYNC goes out with address and data 0, and the
 front-end's reply to it carries the SYNC's sequence number and status OK. The
 sequence number advances when a request ends and when a SYNC reply is taken, so
 a SYNC and a request never share a number. A reply that arrives after the timer
-has run out (for instance one held behind records, see `Return-record rate`_)
-is then counted and dropped and never completes another message. A link's
+has run out (for instance one that its front-end sent late) is then counted
+and dropped and never completes another message. A link's
 replies arrive in the order in which its front-end sent them, so by the time a
 late reply arrives the number has moved on by at most two (a SYNC reply and a
 give-up). A two-bit number would be enough, and the 8-bit field of SC_REQUEST
@@ -492,15 +492,16 @@ for its turn.
 
 A message that finds the crossing into the tx domain closed by a tx reset is
 lost, like a message lost on the link, and the timer covers it. In the link
-block a reply waits in its link's record buffer behind the records that arrived
-before it. The link block hands over one record or reply of a link every 16
-tx_clk cycles (133 ns). With tracking periods of 128 frames this keeps up with a
-front-end that sends BUFFER messages back to back (see `Return-record rate`_),
-so a reply is not held up noticeably. During an eth_tx reset the crossings are closed and records
-collect in the record buffers. A reply from before the reset reaches the card
-within the round trip of 10.6 us after its request left, so at most 58 records
-(5.47 M per second for 10.6 us) can be ahead of it. The link block hands them
-over within 7.7 us of the release, well inside the 20 us of DRAIN.
+block every link keeps its replies in a buffer of two, apart from its records,
+and the link block hands over a reply and a record of a link independently,
+one of each every 16 tx_clk cycles (133 ns). A reply therefore waits at most
+one visit for its hand-over, whatever else its front-end sends (see
+`Return-record rate`_). A front-end that follows the protocol has one reply
+in flight, so a reply that finds both places taken is dropped and counted in
+``RECORD_DROP_COUNT``. During an eth_tx reset the reply crossing is closed and
+each link holds the first two replies that arrive. They are handed over
+within 133 ns of the release, and the senders, which are then in DRAIN, drop
+them without counting.
 
 Registers in other clock domains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,14 +655,16 @@ Record datagram
 
 The card reports the ACK and BUFFER records that the front-ends send to a
 monitor host, as one record datagram per orbit that holds a summary of every
-link. The link block hands each record to the Ethernet unit once it has decoded
-it. The start of every tx orbit (BX 0 of the tx orbit counter) travels through
-the same crossing as an orbit mark, so every record belongs to the orbit in
-which the link block handed it over. At each mark the unit closes the orbit
-that has ended and queues its datagram. The datagram goes from port 50010 to
-``MONITOR_MAC``, ``MONITOR_IP`` and ``MONITOR_PORT`` as they stood when its
-orbit began, and the transmit arbiter sends it ahead of every other frame that
-waits. Fields are big-endian, and a 16-byte header comes first.
+link. The link block hands each ACK record to the Ethernet unit once it has
+decoded it, and the BUFFER records that a link has sent since its last
+hand-over as one group (see `Return-record rate`_). The start of every tx orbit
+(BX 0 of the tx orbit counter) travels through the same crossing as an orbit
+mark, so every record belongs to the orbit in which the link block handed it
+over. At each mark the unit closes the orbit that has ended and queues its
+datagram. The datagram goes from port 50010 to ``MONITOR_MAC``, ``MONITOR_IP``
+and ``MONITOR_PORT`` as they stood when its orbit began, and the transmit
+arbiter sends it ahead of every other frame that waits. Fields are big-endian,
+and a 16-byte header comes first.
 
 ====== ==== ================== ===============================================
 Byte   Size Field              Value
@@ -789,24 +792,25 @@ A front-end can fill its return channel with messages. Each message is followed
 by one idle frame, and every tracking period starts with a TRACK message and
 its gap, 42 frames together. A message may start until the period is over, so a
 period grows by up to one message. The table gives the most messages of one
-kind that a link can send, for the tracking period of 128 frames and for a
-period of 2,100 frames, in which the TRACK costs 2% of the channel.
+kind that a link can send, for the shortest tracking period (128 frames) and
+for the longest (8,192 frames), in which the TRACK costs 0.5% of the channel.
+The default period of 4,096 frames gives figures within 1% of the longest.
 
 ============ ========== ============ ============= ============ =============
 Message      Frames     Per second,  Per orbit,    Per second,  Per orbit,
-             with idle  128 frames   128 frames    2,100 frames 2,100 frames
+             with idle  128 frames   128 frames    8,192 frames 8,192 frames
 ============ ========== ============ ============= ============ =============
-BUFFER       5          5.465 M      486           7.856 M      699
-ACK          9          3.036 M      270           4.364 M      388
-SC_REPLY     11         2.466 M      219           3.571 M      318
+BUFFER       5          5.465 M      486           7.975 M      709
+ACK          9          3.036 M      270           4.430 M      394
+SC_REPLY     11         2.466 M      219           3.625 M      322
 ============ ========== ============ ============= ============ =============
 
 The worst case for the records is every link sending one ACK per orbit (the
 shortest heartbeat frame) and BUFFER messages in every other slot. That is 485
-records per link and orbit with 128-frame periods and 698 with 2,100-frame
-periods, 7,763 and 11,164 for the card, or 87.3 M and 125.5 M records per
+records per link and orbit with 128-frame periods and 708 with 8,192-frame
+periods, 7,763 and 11,330 for the card, or 87.3 M and 127.4 M records per
 second. Sent as raw records of 8 bytes in full datagrams, at 8.45 wire bytes per
-record, they would need 738 MB/s and 1,061 MB/s, 5.9 and 8.5 times the line.
+record, they would need 738 MB/s and 1,077 MB/s, 5.9 and 8.6 times the line.
 The summary of the record datagram folds any number of records of a link into
 its 16 bytes, so the worst case costs the same 3.8 MB/s as an idle link, and
 the budget keeps its margin of 57% whatever the front-ends send. Nothing is
@@ -817,14 +821,25 @@ of the orbit.
 SC_REPLY messages do not add to this. They go to the link senders, which keep
 one request in flight per link.
 
-The link block hands over at most one record or reply per tx_clk cycle, and
-one of each link every 16 cycles, 7.51 M per second per link and 120.2 M for the
-card. With 128-frame periods a link's worst case of 5.47 M per second stays
-below this. With 2,100-frame periods it is 7.86 M per second, so the record
-buffer of such a link in the link block fills, records are dropped and counted
-in ``RECORD_DROP_COUNT``, and an SC_REPLY can wait behind up to 512 records
-(68 us), longer than the link timer. The hand-over must give replies priority
-over records, or run faster, before the tracking period is lengthened.
+The link block keeps up with every link at once. Each link queues its ACK
+records in block RAM (512 records) and folds its BUFFER records into one
+group, which holds their count (up to 65,535), the highest and the last level
+and the last flags, as the summary of the record datagram would hold them.
+The link block visits each link every 16 tx_clk cycles, 7.51 M visits per
+second. A visit hands over one ACK record, or the group when no ACK record
+waits, and one reply from the link's own buffer. An ACK message takes 9
+frames, so a link sends at most 4.45 M of them per second and its queue does
+not grow while the Ethernet unit takes records, and a group takes any number
+of BUFFER records between two visits. The record unit adds a group's count
+into the link's summary and takes its levels and flags. At most one entry
+per tx_clk cycle (120.2 M per second) crosses into the Ethernet unit, which
+takes one per eth_tx_clk cycle. The card's worst case of 127.4 M records per
+second would not fit one per cycle, but its 0.18 M ACK records per second and
+at most one group per link and visit do, so no record is dropped for lack of
+room and no reply waits behind records at any tracking interval. The link block drops
+a record, and counts it in ``RECORD_DROP_COUNT``, only when the crossing stays
+closed (an eth_tx reset) until an ACK queue is full or a group holds 65,535
+records.
 
 Field load
 ~~~~~~~~~~

@@ -684,8 +684,8 @@ the first bit of that return frame.
 
 The card's own record buffers never raise busy. When Ethernet cannot keep up,
 records are dropped and counted, in ``RECORD_DROP_COUNT`` of the link when the
-link block's buffer is full and in ``RECORD_LOST_COUNT`` when the Ethernet unit
-has no room (see `Record datagram`_).
+link block has no room for them and in ``RECORD_LOST_COUNT`` when the Ethernet
+unit has no room (see `Record datagram`_).
 
 Trigger history
 ---------------
@@ -802,7 +802,10 @@ and released through a two-stage synchronizer: rx (rx_clk), tx (tx_clk), ctrl
 (ctrl_clk), eth_rx (eth_rx_clk) and eth_tx (eth_tx_clk). The ``reset_n`` pin and
 the loss of ``osc_25m`` PLL lock reset all of them. The two eth domains and the
 PHY (``phy_reset_n``) then stay in reset for a further 10 ms, which a PHY needs
-after its supply and clock are stable.
+after its supply and clock are stable. The tx, tx I/O and eth_tx resets drive a
+register of their own in each unit (each link, for the link block), asserted
+with the synchronizer and released one cycle after it, so that no reset net
+spans the die. Every unit of a domain leaves reset in the same cycle.
 
 ========= =====================================================================
 Domain    A reset of this domain alone

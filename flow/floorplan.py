@@ -12,10 +12,14 @@ y0, y1 = [int(v) for v in os.environ.get("FLOORPLAN_ETH_Y", "1,44").split(",")]
 ctx.createRectangularRegion("ethernet", x0, y0, x1, y1)
 
 # Constrain the logic cells of the Ethernet unit
+# Synthesis names some cells after a net of another unit, such as the copy of
+# the framers' space flags beside the request slice, so the source line that
+# made a cell also counts.
 kinds = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "CCU2C", "TRELLIS_SLICE"}
 count = 0
 for name, cell in ctx.cells:
-    if name.startswith("ethernet.") and cell.type in kinds:
+    source = cell.attrs["src"] if "src" in cell.attrs else ""
+    if cell.type in kinds and (name.startswith("ethernet.") or str(source).startswith("rtl/eth_unit.sv:")):
         ctx.constrainCellToRegion(name, "ethernet")
         count += 1
 

@@ -8,11 +8,13 @@ seed=${3:-1}
 mkdir -p "$out"
 
 # Place and route
+# Timing-driven rip-up lets router2 move critical connections off the detours
+# that congestion otherwise leaves them on.
 echo "pnr: seed $seed into $out ($(date -u +%H:%M:%S))"
 start=$(date +%s)
 PROBE_REPORT="$out/clock_tree.txt" nextpnr-ecp5 --85k --package CABGA756 --speed 8 \
   --json "$json" --lpf constraints/ttc_top.lpf \
-  --placer static --router router2 --seed "$seed" \
+  --placer static --router router2 --tmg-ripup --seed "$seed" \
   --pre-place flow/floorplan.py \
   --textcfg "$out/ttc_top.config" \
   --report "$out/report.json" --detailed-timing-report \

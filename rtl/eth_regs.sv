@@ -36,14 +36,19 @@ module eth_regs
 
   input  logic [31:0] eth_status,
   input  logic [ETH_EVENTS-1:0] events,
+  input  logic [15:0] lost_records,
   input  logic [15:0] link_errors
 );
 
   localparam int EVENT_BITS = $clog2(ETH_EVENTS);
 
   // Count events, saturating
+  // A record group dropped by the record unit adds all of its records at once.
   logic [31:0] counter [ETH_EVENTS];
   logic [31:0] link_counter [16];
+  logic [32:0] lost_sum;
+
+  assign lost_sum = 33'(counter[EVENT_RECORD_LOST]) + 33'(lost_records);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -53,18 +58,42 @@ module eth_regs
         link_counter[n] <= '0;
     end else begin
       for (int i = 0; i < ETH_EVENTS; i++)
-        if (events[i] && counter[i] != '1)
+        if (i == EVENT_RECORD_LOST)
+          counter[i] <= lost_sum[32] ? '1 : lost_sum[31:0];
+        else if (events[i] && counter[i] != '1)
           counter[i] <= counter[i] + 1'b1;
       for (int n = 0; n < 16; n++)
         if (link_errors[n] && link_counter[n] != '1)
           link_counter[n] <= link_counter[n] + 1'b1;
     end
 
-  // Register the request
+  // Register the request, with its address decoded
+  // The decode is registered with the address, so that the write enables of
+  // the settings start from flops.
   logic        request;
   logic        request_write;
   logic [7:0]  request_addr;
   logic [31:0] request_wdata;
+  logic        address_known;
+  logic        address_writable;
+  logic        setting_known;
+  logic        writable;
+
+  always_comb begin
+    address_known    = 1'b1;
+    address_writable = 1'b1;
+    case (lreg_addr)
+      ETH_MAC_ADDRESS_HIGH, ETH_MAC_ADDRESS_LOW, ETH_IP_ADDRESS, ETH_LIMIT_RATE,
+      ETH_MONITOR_MAC_HIGH, ETH_MONITOR_MAC_LOW, ETH_MONITOR_IP, ETH_MONITOR_PORT,
+      ETH_STATS_PERIOD, ETH_HISTORY_CONTROL, ETH_HISTORY_TRIGGER, ETH_HISTORY_POST: ;
+      ETH_STATUS, ETH_HISTORY_STATUS, ETH_HISTORY_COUNT, ETH_HISTORY_TRIGGER_ENTRY:
+        address_writable = 1'b0;
+      default: begin
+        address_known    = 1'b0;
+        address_writable = 1'b0;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -72,12 +101,16 @@ module eth_regs
       request_write <= 1'b0;
       request_addr  <= '0;
       request_wdata <= '0;
+      setting_known <= 1'b0;
+      writable      <= 1'b0;
     end else begin
       request <= lreg_valid;
       if (lreg_valid) begin
         request_write <= lreg_write;
         request_addr  <= lreg_addr;
         request_wdata <= lreg_wdata;
+        setting_known <= address_known;
+        writable      <= address_writable;
       end
     end
 
@@ -86,15 +119,11 @@ module eth_regs
   // multiplexer over all 36 counters and the settings is too deep for
   // eth_tx_clk.
   logic [31:0] setting_data;
-  logic        setting_known;
-  logic        writable;
   logic [31:0] counter_data;
   logic        counter_known;
 
   always_comb begin
     setting_data  = '0;
-    setting_known = 1'b1;
-    writable      = 1'b1;
     case (request_addr)
       ETH_MAC_ADDRESS_HIGH:      setting_data = 32'(mac_address[47:32]);
       ETH_MAC_ADDRESS_LOW:       setting_data = mac_address[31:0];
@@ -109,26 +138,11 @@ module eth_regs
       ETH_HISTORY_TRIGGER:       setting_data = {14'd0, history_trigger_rejected, history_trigger_accepted,
                                                  history_trigger_codes};
       ETH_HISTORY_POST:          setting_data = 32'(history_post_count);
-      ETH_STATUS: begin
-        setting_data = eth_status;
-        writable     = 1'b0;
-      end
-      ETH_HISTORY_STATUS: begin
-        setting_data = {29'd0, history_triggered, history_wrapped, history_capturing};
-        writable     = 1'b0;
-      end
-      ETH_HISTORY_COUNT: begin
-        setting_data = history_count;
-        writable     = 1'b0;
-      end
-      ETH_HISTORY_TRIGGER_ENTRY: begin
-        setting_data = history_trigger_entry;
-        writable     = 1'b0;
-      end
-      default: begin
-        setting_known = 1'b0;
-        writable      = 1'b0;
-      end
+      ETH_STATUS:                setting_data = eth_status;
+      ETH_HISTORY_STATUS:        setting_data = {29'd0, history_triggered, history_wrapped, history_capturing};
+      ETH_HISTORY_COUNT:         setting_data = history_count;
+      ETH_HISTORY_TRIGGER_ENTRY: setting_data = history_trigger_entry;
+      default: ;
     endcase
   end
 

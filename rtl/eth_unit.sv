@@ -33,7 +33,7 @@ module eth_unit
 
   input  logic        sc_req_open,
   output logic        sc_req_valid,
-  input  logic        sc_req_ready,
+  input  logic [15:0] sc_req_space,
   output logic [3:0]  sc_req_link,
   output logic [7:0]  sc_req_op,
   output logic [15:0] sc_req_addr,
@@ -65,6 +65,37 @@ module eth_unit
   input  logic [4:0]  accepted_index
 );
 
+  // Copy the eth_tx and tx resets for each unit
+  // Each copy is a flop beside its unit, so that no reset net spans the
+  // Ethernet unit. Every unit of a domain leaves reset in the same cycle.
+  logic orbit_rst;
+  logic mac_rst;
+  logic ip_rst;
+  logic engine_rst;
+  logic bridge_rst;
+  logic links_rst;
+  logic records_rst;
+  logic history_rst;
+  logic registers_rst;
+  logic slice_tx_rst;
+  logic links_tx_rst;
+  logic records_tx_rst;
+  logic history_tx_rst;
+
+  reset_copy orbit_reset     (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (orbit_rst));
+  reset_copy mac_reset       (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (mac_rst));
+  reset_copy ip_reset        (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (ip_rst));
+  reset_copy engine_reset    (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (engine_rst));
+  reset_copy bridge_reset    (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (bridge_rst));
+  reset_copy links_reset     (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (links_rst));
+  reset_copy records_reset   (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (records_rst));
+  reset_copy history_reset   (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (history_rst));
+  reset_copy registers_reset (.clk (eth_tx_clk), .rst_in (eth_tx_rst), .rst_out (registers_rst));
+  reset_copy slice_tx_reset   (.clk (tx_clk), .rst_in (tx_rst), .rst_out (slice_tx_rst));
+  reset_copy links_tx_reset   (.clk (tx_clk), .rst_in (tx_rst), .rst_out (links_tx_rst));
+  reset_copy records_tx_reset (.clk (tx_clk), .rst_in (tx_rst), .rst_out (records_tx_rst));
+  reset_copy history_tx_reset (.clk (tx_clk), .rst_in (tx_rst), .rst_out (history_tx_rst));
+
   // Orbit start into eth_tx_clk
   // A toggle crosses, and the eth side ignores the first changes after its
   // own reset, since the toggle keeps its state through eth resets.
@@ -81,11 +112,11 @@ module eth_unit
       orbit_toggle <= !orbit_toggle;
 
   sync_bits #(.WIDTH(1)) orbit_sync (
-    .clk (eth_tx_clk), .rst (eth_tx_rst), .d (orbit_toggle), .q (orbit_toggle_seen)
+    .clk (eth_tx_clk), .rst (orbit_rst), .d (orbit_toggle), .q (orbit_toggle_seen)
   );
 
-  always_ff @(posedge eth_tx_clk or posedge eth_tx_rst)
-    if (eth_tx_rst) begin
+  always_ff @(posedge eth_tx_clk or posedge orbit_rst)
+    if (orbit_rst) begin
       orbit_settle      <= '0;
       orbit_toggle_last <= 1'b0;
       orbit_start       <= 1'b0;
@@ -114,7 +145,7 @@ module eth_unit
     .rx_data      (rx_data),
     .tx_clk       (eth_tx_clk),
     .tx_clk90     (eth_tx_clk90),
-    .tx_rst       (eth_tx_rst),
+    .tx_rst       (mac_rst),
     .tx_valid     (tx_valid),
     .tx_error     (tx_error),
     .tx_data      (tx_data),
@@ -134,6 +165,7 @@ module eth_unit
   logic        txf_last;
   logic [3:0]  link_status;
   logic [ETH_EVENTS-1:0] events;
+  logic [15:0] lost_records;
 
   eth_mac mac (
     .rx_clk             (eth_rx_clk),
@@ -142,7 +174,7 @@ module eth_unit
     .rx_error           (rx_error),
     .rx_data            (rx_data),
     .clk                (eth_tx_clk),
-    .rst                (eth_tx_rst),
+    .rst                (mac_rst),
     .rxf_valid          (rxf_valid),
     .rxf_ready          (rxf_ready),
     .rxf_data           (rxf_data),
@@ -208,7 +240,7 @@ module eth_unit
 
   eth_ip ip (
     .clk                (eth_tx_clk),
-    .rst                (eth_tx_rst),
+    .rst                (ip_rst),
     .mac_address        (mac_address),
     .ip_address         (ip_address),
     .limit_rate         (limit_rate),
@@ -303,7 +335,7 @@ module eth_unit
     .REPEAT_LIFETIME_CYCLES (REPEAT_LIFETIME_CYCLES)
   ) engine (
     .clk             (eth_tx_clk),
-    .rst             (eth_tx_rst),
+    .rst             (engine_rst),
     .udp_rx_valid    (udp_rx_valid),
     .udp_rx_ready    (udp_rx_ready),
     .udp_rx_data     (udp_rx_data),
@@ -373,7 +405,7 @@ module eth_unit
   // Register bus master in the ctrl domain
   eth_bus_bridge bridge (
     .clk              (eth_tx_clk),
-    .rst              (eth_tx_rst),
+    .rst              (bridge_rst),
     .bus_valid        (engine_bus_valid),
     .bus_write        (engine_bus_write),
     .bus_addr         (engine_bus_addr),
@@ -413,9 +445,19 @@ module eth_unit
   logic [31:0] reply_link_data;
   logic [15:0] link_errors;
 
+  // Copy the framers' space flags beside the request slice
+  logic [15:0] space_seen;
+  logic        sc_req_ready;
+
+  always_ff @(posedge tx_clk or posedge slice_tx_rst)
+    if (slice_tx_rst) space_seen <= '0;
+    else              space_seen <= sc_req_space;
+
+  assign sc_req_ready = !slice_tx_rst && space_seen[sc_req_link];
+
   register_slice #(.WIDTH(68)) request_slice (
     .clk       (tx_clk),
-    .rst       (tx_rst),
+    .rst       (slice_tx_rst),
     .in_valid  (request_valid),
     .in_ready  (request_ready),
     .in_data   ({request_link, request_op, request_addr, request_data, request_seq}),
@@ -426,7 +468,7 @@ module eth_unit
 
   register_slice #(.WIDTH(48)) reply_slice (
     .clk       (tx_clk),
-    .rst       (tx_rst),
+    .rst       (slice_tx_rst),
     .in_valid  (sc_rep_valid),
     .in_ready  (sc_rep_ready),
     .in_data   ({sc_rep_link, sc_rep_seq, sc_rep_status, sc_rep_data}),
@@ -437,7 +479,7 @@ module eth_unit
 
   sc_links links (
     .clk            (eth_tx_clk),
-    .rst            (eth_tx_rst),
+    .rst            (links_rst),
     .fe_req_valid   (fe_req_valid),
     .fe_req_ready   (fe_req_ready),
     .fe_req_link    (fe_req_link),
@@ -451,7 +493,7 @@ module eth_unit
     .fe_done_status (fe_done_status),
     .fe_done_data   (fe_done_data),
     .tx_clk         (tx_clk),
-    .tx_rst         (tx_rst),
+    .tx_rst         (links_tx_rst),
     .sc_req_open    (sc_req_open),
     .sc_req_valid   (request_valid),
     .sc_req_ready   (request_ready),
@@ -478,7 +520,7 @@ module eth_unit
 
   register_slice #(.WIDTH(42)) record_slice (
     .clk       (tx_clk),
-    .rst       (tx_rst),
+    .rst       (slice_tx_rst),
     .in_valid  (rec_valid),
     .in_ready  (rec_ready),
     .in_data   ({rec_link, rec_type, rec_data}),
@@ -489,9 +531,9 @@ module eth_unit
 
   record_unit records (
     .clk               (eth_tx_clk),
-    .rst               (eth_tx_rst),
+    .rst               (records_rst),
     .tx_clk            (tx_clk),
-    .tx_rst            (tx_rst),
+    .tx_rst            (records_tx_rst),
     .rec_valid         (record_in_valid),
     .rec_ready         (record_in_ready),
     .rec_link          (record_in_link),
@@ -511,8 +553,10 @@ module eth_unit
     .record_dst_port   (record_dst_port),
     .record_length     (record_length),
     .datagram_event    (events[EVENT_RECORD_DATAGRAM]),
-    .drop_event        (events[EVENT_RECORD_LOST])
+    .dropped_records   (lost_records)
   );
+
+  assign events[EVENT_RECORD_LOST] = 1'b0;
 
   // Trigger history
   logic        history_run;
@@ -531,7 +575,7 @@ module eth_unit
     .GUARD (HISTORY_GUARD)
   ) history (
     .tx_clk           (tx_clk),
-    .tx_rst           (tx_rst),
+    .tx_rst           (history_tx_rst),
     .tx_timing_rst    (tx_timing_rst),
     .bx_strobe        (links_strobe),
     .bunch            (tx_bunch),
@@ -544,7 +588,7 @@ module eth_unit
     .rejected         (rejected),
     .index            (accepted_index),
     .eth_tx_clk       (eth_tx_clk),
-    .eth_tx_rst       (eth_tx_rst),
+    .eth_tx_rst       (history_rst),
     .run              (history_run),
     .trigger_enable   (history_trigger_enable),
     .trigger_codes    (history_trigger_codes),
@@ -563,7 +607,7 @@ module eth_unit
   // eth block registers
   eth_regs registers (
     .clk                      (eth_tx_clk),
-    .rst                      (eth_tx_rst),
+    .rst                      (registers_rst),
     .lreg_valid               (lreg_valid),
     .lreg_write               (lreg_write),
     .lreg_addr                (lreg_addr),
@@ -591,6 +635,7 @@ module eth_unit
     .history_trigger_entry    (history_trigger_entry),
     .eth_status               (32'(link_status)),
     .events                   (events),
+    .lost_records             (lost_records),
     .link_errors              (link_errors)
   );
 

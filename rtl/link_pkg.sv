@@ -43,7 +43,6 @@ package link_pkg;
   // Record kinds in the return buffers
   localparam logic [1:0] RECORD_ACK      = 2'd1;
   localparam logic [1:0] RECORD_BUFFER   = 2'd2;
-  localparam logic [1:0] RECORD_SC_REPLY = 2'd3;
 
   // Return-link alignment states
   localparam logic [1:0] ALIGN_SCAN    = 2'd0;

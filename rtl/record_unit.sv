@@ -28,7 +28,7 @@ module record_unit (
   output logic [15:0] record_length,
 
   output logic        datagram_event,
-  output logic        drop_event
+  output logic [15:0] dropped_records
 );
 
   localparam logic [15:0] MAGIC          = 16'h5452;
@@ -66,6 +66,8 @@ module record_unit (
   assign crossing_valid = mark_pending || rec_valid;
   assign crossing_data  = mark_pending ? {1'b1, 10'b0, mark_orbit} : {1'b0, rec_link, rec_type, rec_data};
 
+  logic        crossed_valid;
+  logic [42:0] crossed;
   logic        entry_valid;
   logic [42:0] entry;
 
@@ -80,10 +82,35 @@ module record_unit (
     .write_data  (crossing_data),
     .read_clk    (clk),
     .read_rst    (rst),
-    .read_valid  (entry_valid),
+    .read_valid  (crossed_valid),
     .read_ready  (1'b1),
-    .read_data   (entry)
+    .read_data   (crossed)
   );
+
+  // Register each entry and the monitor settings before they are used
+  // An orbit mark opens a bank from flops only, with the settings that the
+  // new bank then keeps.
+  logic [47:0] open_mac;
+  logic [31:0] open_ip;
+  logic [15:0] open_port;
+  logic        open_enabled;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      entry_valid  <= 1'b0;
+      entry        <= '0;
+      open_mac     <= '0;
+      open_ip      <= '0;
+      open_port    <= '0;
+      open_enabled <= 1'b0;
+    end else begin
+      entry_valid  <= crossed_valid;
+      entry        <= crossed;
+      open_mac     <= monitor_mac;
+      open_ip      <= monitor_ip;
+      open_port    <= monitor_port;
+      open_enabled <= monitor_port != 16'd0;
+    end
 
   // Summaries of the orbit, one per link and bank
   // Each record updates its link's summary in place. A link's valid bit
@@ -122,10 +149,14 @@ module record_unit (
   logic        send_bank;
   logic [3:0]  entry_link;
   logic [1:0]  entry_type;
+  logic [15:0] entry_records;
+  logic [16:0] dropped_sum;
   summary_t    current;
   summary_t    updated;
 
   assign entry_mark = entry[42];
+  assign entry_records = entry_type == TYPE_BUFFER ? entry[35:20] : 16'd1;
+  assign dropped_sum   = 17'(collect_dropped) + 17'(entry_records);
   assign entry_link = entry[41:38];
   assign entry_type = entry[37:36];
   assign store      = entry_valid && !entry_mark && collecting
@@ -145,7 +176,7 @@ module record_unit (
     end
   end
 
-  assign opening = entry_valid && entry_mark && monitor_port != 16'd0 && free_bank;
+  assign opening = entry_valid && entry_mark && open_enabled && free_bank;
 
   // Fold each record into its link's summary in three steps
   // The record is registered, its summary read, then updated and written.
@@ -201,6 +232,11 @@ module record_unit (
 
   assign current = forward ? written : read_valid ? read_raw : '0;
 
+  // Add a group of BUFFER records, saturating
+  logic [16:0] buffer_sum;
+
+  assign buffer_sum = 17'(current.buffer_count) + 17'(write_data[35:20]);
+
   always_comb begin
     updated = current;
     if (write_type == TYPE_ACK) begin
@@ -211,12 +247,11 @@ module record_unit (
       updated.last_ack   = write_data[35:4];
       updated.ack_status = write_data[3:0];
     end else begin
-      if (current.buffer_count != '1)
-        updated.buffer_count = current.buffer_count + 1'b1;
+      updated.buffer_count = buffer_sum[16] ? '1 : buffer_sum[15:0];
       updated.last_level   = write_data[11:4];
       updated.buffer_flags = write_data[3:0];
-      if (current.buffer_count == 16'd0 || write_data[11:4] > current.high_level)
-        updated.high_level = write_data[11:4];
+      if (current.buffer_count == 16'd0 || write_data[19:12] > current.high_level)
+        updated.high_level = write_data[19:12];
     end
   end
 
@@ -232,7 +267,7 @@ module record_unit (
       collect_dropped <= '0;
       collect_orbit   <= '0;
       bank_closed     <= '0;
-      drop_event      <= 1'b0;
+      dropped_records <= '0;
       for (int b = 0; b < 2; b++) begin
         summary_valid[b] <= '0;
         bank_orbit[b]    <= '0;
@@ -242,14 +277,14 @@ module record_unit (
         bank_port[b]     <= '0;
       end
     end else begin
-      drop_event <= entry_valid && !entry_mark && !store;
+      dropped_records <= entry_valid && !entry_mark && !store ? entry_records : 16'd0;
 
       if (sent) bank_closed[send_bank] <= 1'b0;
 
       if (write_valid)
         summary_valid[write_bank][write_link] <= 1'b1;
-      if (!store && entry_valid && !entry_mark && collecting && collect_dropped != '1)
-        collect_dropped <= collect_dropped + 1'b1;
+      if (!store && entry_valid && !entry_mark && collecting)
+        collect_dropped <= dropped_sum[16] ? '1 : dropped_sum[15:0];
 
       if (entry_valid && entry_mark) begin
         // Close the orbit that ends here
@@ -266,9 +301,9 @@ module record_unit (
         collect_orbit   <= entry[31:0];
         if (opening) begin
           summary_valid[open_bank] <= '0;
-          bank_mac[open_bank]      <= monitor_mac;
-          bank_ip[open_bank]       <= monitor_ip;
-          bank_port[open_bank]     <= monitor_port;
+          bank_mac[open_bank]      <= open_mac;
+          bank_ip[open_bank]       <= open_ip;
+          bank_port[open_bank]     <= open_port;
         end
       end
     end
@@ -279,6 +314,9 @@ module record_unit (
   // significant byte first. A summary is read and laid out in the cycle
   // its chunk starts, from a bank that no record writes any more.
   logic         sending;
+  logic         byte_valid;
+  logic         byte_ready;
+  logic         byte_last;
   logic [127:0] shifter;
   logic [4:0]   chunk_left;
   logic [4:0]   links_left;
@@ -302,9 +340,9 @@ module record_unit (
     end
   end
 
-  assign byte_moved = record_valid && record_ready;
+  assign byte_moved = byte_valid && byte_ready;
   assign chunk_end  = byte_moved && chunk_left == 5'd1;
-  assign sent       = byte_moved && record_last;
+  assign sent       = byte_moved && byte_last;
 
   // Lay out one summary
   logic     sent_valid;
@@ -330,8 +368,8 @@ module record_unit (
       links_left      <= '0;
       send_link       <= '0;
       datagram_seq    <= '0;
-      record_valid    <= 1'b0;
-      record_last     <= 1'b0;
+      byte_valid      <= 1'b0;
+      byte_last       <= 1'b0;
       record_dst_mac  <= '0;
       record_dst_ip   <= '0;
       record_dst_port <= '0;
@@ -348,8 +386,8 @@ module record_unit (
         chunk_left      <= 5'(HEADER_BYTES);
         links_left      <= 5'd16;
         send_link       <= '0;
-        record_valid    <= 1'b1;
-        record_last     <= 1'b0;
+        byte_valid      <= 1'b1;
+        byte_last       <= 1'b0;
         record_dst_mac  <= bank_mac[start_bank];
         record_dst_ip   <= bank_ip[start_bank];
         record_dst_port <= bank_port[start_bank];
@@ -357,14 +395,14 @@ module record_unit (
       end else if (byte_moved) begin
         shifter     <= shifter << 8;
         chunk_left  <= chunk_left - 1'b1;
-        record_last <= chunk_left == 5'd2 && links_left == 5'd0;
+        byte_last   <= chunk_left == 5'd2 && links_left == 5'd0;
 
         // The summary of send_link was read one cycle after send_link moved
         // on, which the header's 16 bytes and each summary's 16 cover.
         if (chunk_end) begin
           if (links_left == 5'd0) begin
             sending      <= 1'b0;
-            record_valid <= 1'b0;
+            byte_valid   <= 1'b0;
             datagram_seq <= datagram_seq + 1'b1;
           end else begin
             shifter    <= summary_bytes;
@@ -377,6 +415,18 @@ module record_unit (
     end
   end
 
-  assign record_data = shifter[127:120];
+  // Pass the bytes through a register slice
+  // The transmitter's ready is a chain through the IP and MAC state, and
+  // the slice keeps it out of the bank and shifter logic here.
+  register_slice #(.WIDTH(9)) byte_slice (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (byte_valid),
+    .in_ready  (byte_ready),
+    .in_data   ({byte_last, shifter[127:120]}),
+    .out_valid (record_valid),
+    .out_ready (record_ready),
+    .out_data  ({record_last, record_data})
+  );
 
 endmodule

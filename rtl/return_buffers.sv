@@ -97,8 +97,12 @@ module return_buffers (
 
   input  logic [15:0]      head_valid,
   input  logic [1:0]       head_kind [16],
-  input  logic [47:0]      head_data [16],
+  input  logic [35:0]      head_data [16],
   output logic [15:0]      head_take,
+
+  input  logic [15:0]      reply_valid,
+  input  logic [43:0]      reply_data [16],
+  output logic [15:0]      reply_take,
 
   output logic             rec_valid,
   input  logic             rec_ready,
@@ -114,57 +118,66 @@ module return_buffers (
   output logic [31:0]      sc_rep_data
 );
 
-  import link_pkg::*;
-
   logic [3:0]  pointer;
   logic [3:0]  side_pointer;
   logic [1:0]  side_valid;
   logic [1:0]  side_kind [2];
-  logic [47:0] side_data [2];
+  logic [35:0] side_data [2];
+  logic [1:0]  side_reply_valid;
+  logic [43:0] side_reply [2];
   logic        candidate_valid;
   logic [3:0]  candidate_link;
   logic [1:0]  candidate_kind;
-  logic [47:0] candidate_data;
-  logic        reply;
-  logic        record_free;
-  logic        reply_free;
-  logic        accept;
+  logic [35:0] candidate_data;
+  logic        candidate_reply_valid;
+  logic [43:0] candidate_reply;
+  logic        accept_record;
+  logic        accept_reply;
 
-  assign reply       = candidate_kind == RECORD_SC_REPLY;
-  assign record_free = !rec_valid || rec_ready;
-  assign reply_free  = !sc_rep_valid || sc_rep_ready;
-  assign accept      = candidate_valid && (reply ? reply_free : record_free);
+  assign accept_record = candidate_valid && (!rec_valid || rec_ready);
+  assign accept_reply  = candidate_reply_valid && (!sc_rep_valid || sc_rep_ready);
 
   // Visit one link per cycle
-  // Each side's head is taken into a flop on its own side first, and the
-  // candidate a cycle later. A candidate that finds its output busy is left
-  // in its queue and is offered again when the pointer comes round, 16
-  // cycles later, so a head is never taken twice.
+  // Each side's heads are taken into flops on their own side first, and the
+  // candidate a cycle later. A record and a reply of a link are handed over
+  // independently, so a reply never waits for a record. A candidate that
+  // finds its output busy is left in its link and is offered again when the
+  // pointer comes round, 16 cycles later, so a head is never taken twice.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      pointer         <= '0;
-      side_pointer    <= '0;
-      side_valid      <= '0;
-      side_kind       <= '{default: '0};
-      side_data       <= '{default: '0};
-      candidate_valid <= 1'b0;
-      candidate_link  <= '0;
-      candidate_kind  <= '0;
-      candidate_data  <= '0;
-      head_take       <= '0;
+      pointer               <= '0;
+      side_pointer          <= '0;
+      side_valid            <= '0;
+      side_kind             <= '{default: '0};
+      side_data             <= '{default: '0};
+      side_reply_valid      <= '0;
+      side_reply            <= '{default: '0};
+      candidate_valid       <= 1'b0;
+      candidate_link        <= '0;
+      candidate_kind        <= '0;
+      candidate_data        <= '0;
+      candidate_reply_valid <= 1'b0;
+      candidate_reply       <= '0;
+      head_take             <= '0;
+      reply_take            <= '0;
     end else begin
       pointer      <= pointer + 4'd1;
       side_pointer <= pointer;
       for (int side = 0; side < 2; side++) begin
-        side_valid[side] <= head_valid[{side[0], pointer[2:0]}];
-        side_kind[side]  <= head_kind[{side[0], pointer[2:0]}];
-        side_data[side]  <= head_data[{side[0], pointer[2:0]}];
+        side_valid[side]       <= head_valid[{side[0], pointer[2:0]}];
+        side_kind[side]        <= head_kind[{side[0], pointer[2:0]}];
+        side_data[side]        <= head_data[{side[0], pointer[2:0]}];
+        side_reply_valid[side] <= reply_valid[{side[0], pointer[2:0]}];
+        side_reply[side]       <= reply_data[{side[0], pointer[2:0]}];
       end
-      candidate_valid <= side_valid[side_pointer[3]];
-      candidate_link  <= side_pointer;
-      candidate_kind  <= side_kind[side_pointer[3]];
-      candidate_data  <= side_data[side_pointer[3]];
-      head_take       <= accept ? 16'(1) << candidate_link : '0;
+      candidate_valid       <= side_valid[side_pointer[3]];
+      candidate_link        <= side_pointer;
+      candidate_kind        <= side_kind[side_pointer[3]];
+      candidate_data        <= side_data[side_pointer[3]];
+      candidate_reply_valid <= side_reply_valid[side_pointer[3]];
+      candidate_reply       <= side_reply[side_pointer[3]];
+      head_take             <= accept_record ? 16'(1) << candidate_link : '0;
+      reply_take            <= accept_reply ? 16'(1) << candidate_link : '0;
     end
   end
 
@@ -181,21 +194,21 @@ module return_buffers (
       sc_rep_status <= '0;
       sc_rep_data   <= '0;
     end else begin
-      if (accept && !reply) begin
+      if (accept_record) begin
         rec_valid <= 1'b1;
         rec_link  <= candidate_link;
         rec_type  <= candidate_kind;
-        rec_data  <= candidate_data[35:0];
+        rec_data  <= candidate_data;
       end else if (rec_ready) begin
         rec_valid <= 1'b0;
       end
 
-      if (accept && reply) begin
+      if (accept_reply) begin
         sc_rep_valid  <= 1'b1;
         sc_rep_link   <= candidate_link;
-        sc_rep_seq    <= candidate_data[47:40];
-        sc_rep_status <= candidate_data[39:36];
-        sc_rep_data   <= candidate_data[31:0];
+        sc_rep_seq    <= candidate_reply[43:36];
+        sc_rep_status <= candidate_reply[35:32];
+        sc_rep_data   <= candidate_reply[31:0];
       end else if (sc_rep_ready) begin
         sc_rep_valid <= 1'b0;
       end

@@ -334,8 +334,12 @@ module return_link_unit #(
 
   output logic        record_valid,
   output logic [1:0]  record_kind,
-  output logic [47:0] record_data,
+  output logic [35:0] record_data,
   input  logic        record_take,
+
+  output logic        reply_valid,
+  output logic [43:0] reply_data,
+  input  logic        reply_take,
 
   input  logic [15:0] request_level,
   input  logic [3:0]  stat_address,
@@ -376,11 +380,27 @@ module return_link_unit #(
   logic [47:0] message_body;
   logic        message_dropped;
 
-  logic        record_write;
-  logic [49:0] record_entry;
-  logic        record_full;
-  logic [STORED_BITS-1:0] record_stored;
-  logic [49:0] record_head;
+  logic        ack_write;
+  logic [35:0] ack_entry;
+  logic        ack_full;
+  logic [STORED_BITS-1:0] ack_stored;
+  logic        ack_valid;
+  logic [35:0] ack_head;
+  logic        ack_read;
+  logic        buffer_write;
+  logic [11:0] buffer_entry;
+  logic [15:0] group_count;
+  logic [7:0]  group_high;
+  logic [7:0]  group_last;
+  logic [3:0]  group_flags;
+  logic        group_full;
+  logic        offer_load;
+  logic        reply_write;
+  logic [43:0] reply_entry;
+  logic        spare_valid;
+  logic [43:0] spare_data;
+  logic        reply_full;
+  logic        record_drop;
 
   logic [15:0] events;
   logic [2:0]  pending [16];
@@ -481,40 +501,120 @@ module return_link_unit #(
     end
   end
 
-  // Queue records for the Ethernet readout
-  // The entry is registered before the queue, whose block RAM can lie far
-  // from the parser.
+  // Sort the messages for the Ethernet readout
+  // The entries are registered before their buffers, whose block RAM can
+  // lie far from the parser.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) record_write <= 1'b0;
-    else     record_write <= message_valid;
+    if (rst) begin
+      ack_write    <= 1'b0;
+      buffer_write <= 1'b0;
+      reply_write  <= 1'b0;
+    end else begin
+      ack_write    <= message_valid && message_type == SYM_ACK;
+      buffer_write <= message_valid && message_type == SYM_BUFFER;
+      reply_write  <= message_valid && message_type == SYM_SC_REPLY;
+    end
   end
 
   always_ff @(posedge clk) begin
-    case (message_type)
-      SYM_ACK:    record_entry <= {RECORD_ACK, 12'b0, message_body[35:0]};
-      SYM_BUFFER: record_entry <= {RECORD_BUFFER, 36'b0, message_body[11:0]};
-      default:    record_entry <= {RECORD_SC_REPLY, message_body};
-    endcase
+    ack_entry    <= message_body[35:0];
+    buffer_entry <= message_body[11:0];
+    reply_entry  <= {message_body[47:36], message_body[31:0]};
   end
 
+  // Queue ACK records
   link_fifo #(
-    .WIDTH  (50),
+    .WIDTH  (36),
     .DEPTH  (RECORD_DEPTH),
     .STAGED (1'b1)
-  ) records (
+  ) acks (
     .clk        (clk),
     .rst        (rst),
-    .write      (record_write),
-    .write_data (record_entry),
-    .full       (record_full),
-    .stored     (record_stored),
-    .read_valid (record_valid),
-    .read_data  (record_head),
-    .read       (record_take)
+    .write      (ack_write),
+    .write_data (ack_entry),
+    .full       (ack_full),
+    .stored     (ack_stored),
+    .read_valid (ack_valid),
+    .read_data  (ack_head),
+    .read       (ack_read)
   );
 
-  assign record_kind = record_head[49:48];
-  assign record_data = record_head[47:0];
+  // Fold BUFFER records into a group until the group is offered
+  // A front-end can send BUFFER messages faster than the link is visited,
+  // so they are summed here as the record datagram would sum them. A group
+  // holds at most 65,535 records, and a record beyond that is dropped.
+  assign offer_load = !record_valid || record_take;
+  assign ack_read   = offer_load && ack_valid;
+  assign group_full = group_count == '1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      group_count <= '0;
+      group_high  <= '0;
+      group_last  <= '0;
+      group_flags <= '0;
+    end else begin
+      if (offer_load && !ack_valid && group_count != '0) begin
+        group_count <= buffer_write ? 16'd1 : 16'd0;
+        group_high  <= buffer_entry[11:4];
+        group_last  <= buffer_entry[11:4];
+        group_flags <= buffer_entry[3:0];
+      end else if (buffer_write && !group_full) begin
+        group_count <= group_count + 16'd1;
+        group_last  <= buffer_entry[11:4];
+        group_flags <= buffer_entry[3:0];
+        if (group_count == '0 || buffer_entry[11:4] > group_high) group_high <= buffer_entry[11:4];
+      end
+    end
+  end
+
+  // Offer one record at a time, ACKs first, held until it is taken
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      record_valid <= 1'b0;
+      record_kind  <= '0;
+      record_data  <= '0;
+    end else if (offer_load) begin
+      record_valid <= ack_valid || group_count != '0;
+      if (ack_valid) begin
+        record_kind <= RECORD_ACK;
+        record_data <= ack_head;
+      end else begin
+        record_kind <= RECORD_BUFFER;
+        record_data <= {group_count, group_high, group_last, group_flags};
+      end
+    end
+  end
+
+  // Hold up to two replies apart from the records
+  // A front-end that follows the protocol has one reply in flight, and the
+  // link is visited every 16 cycles, so a third reply is dropped.
+  assign reply_full = reply_valid && spare_valid && !reply_take;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reply_valid <= 1'b0;
+      reply_data  <= '0;
+      spare_valid <= 1'b0;
+      spare_data  <= '0;
+    end else begin
+      if (reply_take) begin
+        reply_valid <= spare_valid || reply_write;
+        reply_data  <= spare_valid ? spare_data : reply_entry;
+        spare_valid <= spare_valid && reply_write;
+        spare_data  <= reply_entry;
+      end else if (reply_write && !reply_valid) begin
+        reply_valid <= 1'b1;
+        reply_data  <= reply_entry;
+      end else if (reply_write && !spare_valid) begin
+        spare_valid <= 1'b1;
+        spare_data  <= reply_entry;
+      end
+    end
+  end
+
+  assign record_drop = ack_write && ack_full || buffer_write && group_full
+                       && !(offer_load && !ack_valid) || reply_write && reply_full;
 
   // Count link events
   // The eleven counters live in a 16-word LUT RAM. Each event type has a
@@ -530,7 +630,7 @@ module return_link_unit #(
     events[COUNT_BUSY]          = busy_bit;
     events[COUNT_ACK_STROBE]    = ack_strobe;
     events[COUNT_MESSAGE_DROP]  = message_dropped;
-    events[COUNT_RECORD_DROP]   = record_write && record_full;
+    events[COUNT_RECORD_DROP]   = record_drop;
     events[COUNT_SCAN]          = scan_started;
     events[COUNT_PROBE]         = probe_started;
   end
@@ -566,7 +666,7 @@ module return_link_unit #(
     case (stat_address)
       LINK_STATE:         stat_data <= {20'b0, offset, 2'b0, zone_above, in_sync && track_overdue, scanning, 1'b0, align_state};
       LINK_EYE:           stat_data <= {17'b0, zone_tap, 1'b0, parked_tap};
-      LINK_RECORD_LEVEL:  stat_data <= 32'(record_stored) + 32'(record_valid);
+      LINK_RECORD_LEVEL:  stat_data <= 32'(ack_stored) + 32'(ack_valid) + 32'(reply_valid) + 32'(spare_valid);
       LINK_REQUEST_LEVEL: stat_data <= 32'(request_level);
       default:            stat_data <= counters[stat_address];
     endcase

@@ -51,7 +51,7 @@ module ttc_links #(
 
   output logic        framers_open,
   input  logic        sc_req_valid,
-  output logic        sc_req_ready,
+  output logic [15:0] sc_req_space,
   input  logic [3:0]  sc_req_link,
   input  logic [7:0]  sc_req_op,
   input  logic [15:0] sc_req_addr,
@@ -136,8 +136,11 @@ module ttc_links #(
 
   logic [15:0] record_valid;
   logic [1:0]  record_kind [16];
-  logic [47:0] record_data [16];
+  logic [35:0] record_data [16];
   logic [15:0] record_take;
+  logic [15:0] reply_valid;
+  logic [43:0] reply_data [16];
+  logic [15:0] reply_take;
 
   typedef enum logic [2:0] {
     ACCESS_IDLE,
@@ -152,11 +155,16 @@ module ttc_links #(
   logic [2:0]    side_link [2];
   logic [31:0]   side_stat [2];
 
+  // Copy the tx reset for the common logic, like each link's own copy
+  logic common_rst;
+
+  reset_copy common_reset (.clk (tx_clk), .rst_in (tx_rst), .rst_out (common_rst));
+
   // Restart the return links when the links run again after a stop. The
   // aligners scan as they leave reset, so the first run after a tx reset is
   // not a restart.
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge common_rst) begin
+    if (common_rst) begin
       run          <= 1'b0;
       run_previous <= 1'b0;
       stopped      <= 1'b0;
@@ -175,15 +183,15 @@ module ttc_links #(
   // Copy the run flag for each side's framers, in step with run
   for (genvar side = 0; side < 2; side++) begin : run_copy
     (* keep *)
-    always_ff @(posedge tx_clk or posedge tx_rst) begin
-      if (tx_rst) side_run[side] <= 1'b0;
-      else        side_run[side] <= links_run;
+    always_ff @(posedge tx_clk or posedge common_rst) begin
+      if (common_rst) side_run[side] <= 1'b0;
+      else            side_run[side] <= links_run;
     end
   end
 
   busy_throttle throttle (
     .clk              (tx_clk),
-    .rst              (tx_rst),
+    .rst              (common_rst),
     .link_enable      (link_enable),
     .link_busy        (link_busy),
     .busy_holdover    (busy_holdover),
@@ -209,7 +217,7 @@ module ttc_links #(
 
   timing_sender timing (
     .clk            (tx_clk),
-    .rst            (tx_rst),
+    .rst            (common_rst),
     .bx_strobe      (tx_bx_strobe),
     .bc0            (tx_bc0),
     .bunch          (tx_bunch),
@@ -229,8 +237,8 @@ module ttc_links #(
   // Compute the trigger part of the frame once for the links of each side
   for (genvar side = 0; side < 2; side++) begin : trigger
     (* keep *)
-    always_ff @(posedge tx_clk or posedge tx_rst) begin
-      if (tx_rst) begin
+    always_ff @(posedge tx_clk or posedge common_rst) begin
+      if (common_rst) begin
         frame_strobe[side]  <= 1'b0;
         trigger_frame[side] <= '0;
       end else begin
@@ -245,26 +253,27 @@ module ttc_links #(
   // Tell the link senders when the framers take requests
   // The framers open slots only once the TIMING sender has measured an orbit,
   // up to two orbits after a tx reset, and only while the links run.
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) framers_open <= 1'b0;
-    else        framers_open <= links_run && length_known;
+  always_ff @(posedge tx_clk or posedge common_rst) begin
+    if (common_rst) framers_open <= 1'b0;
+    else            framers_open <= links_run && length_known;
   end
 
   // Queue slow-control requests per link
-  // The space flags are registered once more next to the port, so the select
-  // on sc_req_link does not reach into the framers, and each request passes
-  // one more flop near its framer. Each link's write strobe takes only that
-  // link's flag. A queue still has room for the five requests that can be
+  // The space flags are registered here and again beside the Ethernet
+  // unit's request slice, which takes a request only when its link's copy is
+  // set. The two copies come from the same flags under the same reset, so
+  // they agree in every cycle. Each request passes one more flop near its
+  // framer. A queue still has room for the five requests that can be
   // accepted before its flag falls.
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) space_seen <= '0;
-    else        space_seen <= request_space;
+  always_ff @(posedge tx_clk or posedge common_rst) begin
+    if (common_rst) space_seen <= '0;
+    else            space_seen <= request_space;
   end
 
-  assign sc_req_ready = !tx_rst && space_seen[sc_req_link];
+  assign sc_req_space = request_space;
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge common_rst) begin
+    if (common_rst) begin
       request_write <= '0;
       request       <= '0;
     end else begin
@@ -281,12 +290,17 @@ module ttc_links #(
   end
 
   for (genvar n = 0; n < LINK_COUNT; n++) begin : link
+    logic        link_rst;
+    logic        link_io_rst;
     logic        sclk;
     logic        eclk;
     logic        restart;
     logic [5:0]  interval;
     logic        write;
     logic [3:0]  address;
+
+    reset_copy link_reset    (.clk (tx_clk), .rst_in (tx_rst), .rst_out (link_rst));
+    reset_copy link_io_reset (.clk (tx_clk), .rst_in (io_reset), .rst_out (link_io_rst));
 
     // Copy the restart, interval, request strobe and statistic address next
     // to the unit
@@ -297,8 +311,8 @@ module ttc_links #(
     // address follows reg_addr while the port is idle, so that it also differs
     // from the access address, which synthesis would otherwise merge with it.
     (* keep *)
-    always_ff @(posedge tx_clk or posedge tx_rst) begin
-      if (tx_rst) begin
+    always_ff @(posedge tx_clk or posedge link_rst) begin
+      if (link_rst) begin
         restart  <= 1'b0;
         interval <= TRACK_INTERVAL_DEFAULT;
         write    <= 1'b0;
@@ -326,7 +340,7 @@ module ttc_links #(
       .QUEUE_DEPTH (QUEUE_DEPTH)
     ) framer (
       .clk           (tx_clk),
-      .rst           (tx_rst),
+      .rst           (link_rst),
       .run           (side_run[SIDE]),
       .offset        (gearbox_offset),
       .bx_strobe     (side_strobe[SIDE]),
@@ -346,7 +360,7 @@ module ttc_links #(
     link_serializer serializer (
       .sclk     (sclk),
       .eclk     (eclk),
-      .io_reset (io_reset),
+      .io_reset (link_io_rst),
       .word     (word_out[n]),
       .pad      (link_tx[n])
     );
@@ -354,7 +368,7 @@ module ttc_links #(
     return_capture capture (
       .sclk            (sclk),
       .eclk            (eclk),
-      .io_reset        (io_reset),
+      .io_reset        (link_io_rst),
       .pad             (link_rx[n]),
       .delay_load_n    (delay_load_n[n]),
       .delay_move      (delay_move[n]),
@@ -369,7 +383,7 @@ module ttc_links #(
       .RESYNC_FRAMES (RESYNC_FRAMES)
     ) unit (
       .clk             (tx_clk),
-      .rst             (tx_rst),
+      .rst             (link_rst),
       .word            (word_in[n]),
       .delay_load_n    (delay_load_n[n]),
       .delay_move      (delay_move[n]),
@@ -389,6 +403,9 @@ module ttc_links #(
       .record_kind     (record_kind[n]),
       .record_data     (record_data[n]),
       .record_take     (record_take[n]),
+      .reply_valid     (reply_valid[n]),
+      .reply_data      (reply_data[n]),
+      .reply_take      (reply_take[n]),
       .request_level   (request_level[n]),
       .stat_address    (address),
       .stat_data       (stat_data[n])
@@ -396,8 +413,8 @@ module ttc_links #(
   end
 
   // Register the link states for the register port and the status outputs
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge common_rst) begin
+    if (common_rst) begin
       link_sync     <= '0;
       link_scanning <= '1;
       busy_seen     <= '1;
@@ -410,11 +427,14 @@ module ttc_links #(
 
   return_buffers buffers (
     .clk           (tx_clk),
-    .rst           (tx_rst),
+    .rst           (common_rst),
     .head_valid    (record_valid),
     .head_kind     (record_kind),
     .head_data     (record_data),
     .head_take     (record_take),
+    .reply_valid   (reply_valid),
+    .reply_data    (reply_data),
+    .reply_take    (reply_take),
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .rec_link      (rec_link),
@@ -434,8 +454,8 @@ module ttc_links #(
   // after scan_link.
   assign scan_take = 16'(1) << scan_link;
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge common_rst) begin
+    if (common_rst) begin
       scan_side        <= 1'b0;
       side_ack_valid   <= '0;
       side_level_valid <= '0;
@@ -459,7 +479,7 @@ module ttc_links #(
     .SLOTS (4)
   ) upstream (
     .clk              (tx_clk),
-    .rst              (tx_rst),
+    .rst              (common_rst),
     .run              (run),
     .offset           (gearbox_offset),
     .bx_strobe        (tx_bx_strobe),
@@ -481,10 +501,14 @@ module ttc_links #(
     .report_sent      (report_sent)
   );
 
+  logic upstream_io_rst;
+
+  reset_copy upstream_io_reset (.clk (tx_clk), .rst_in (io_reset), .rst_out (upstream_io_rst));
+
   link_serializer upstream_serializer (
     .sclk     (tx_clk),
     .eclk     (tx_eclk_left),
-    .io_reset (io_reset),
+    .io_reset (upstream_io_rst),
     .word     (upstream_word),
     .pad      (upstream_tx)
   );
@@ -528,16 +552,16 @@ module ttc_links #(
   // like the address copies of the units.
   for (genvar side = 0; side < 2; side++) begin : statistic
     (* keep *)
-    always_ff @(posedge tx_clk or posedge tx_rst) begin
-      if (tx_rst)                            side_link[side] <= '0;
+    always_ff @(posedge tx_clk or posedge common_rst) begin
+      if (common_rst)                       side_link[side] <= '0;
       else if (access_state == ACCESS_IDLE) side_link[side] <= reg_addr[6:4];
     end
 
     always_ff @(posedge tx_clk) side_stat[side] <= stat_data[{side[0], side_link[side]}];
   end
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst) begin
+  always_ff @(posedge tx_clk or posedge common_rst) begin
+    if (common_rst) begin
       access_state   <= ACCESS_IDLE;
       access_write   <= 1'b0;
       access_address <= '0;

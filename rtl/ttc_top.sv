@@ -135,7 +135,26 @@ module ttc_top
   reset_sync rx_alive_reset_sync (.clk (rx_clk), .rst_in (hard_reset), .rst_out (rx_alive_rst));
   reset_sync rx_reset_sync (.clk (rx_clk), .rst_in (seq_rx_reset), .rst_out (rx_rst));
   reset_sync tx_reset_sync (.clk (tx_clk), .rst_in (seq_tx_reset), .rst_out (tx_rst));
+
+  // Copy the tx reset for each unit, one cycle later everywhere
+  // The link block and the Ethernet unit copy it again for their own parts,
+  // from the same synchronizer, so that every tx unit leaves reset together.
+  logic crossing_tx_rst;
+  logic registers_tx_rst;
+  logic top_tx_rst;
+
+  reset_copy crossing_tx_reset  (.clk (tx_clk), .rst_in (tx_rst), .rst_out (crossing_tx_rst));
+  reset_copy registers_tx_reset (.clk (tx_clk), .rst_in (tx_rst), .rst_out (registers_tx_rst));
+  reset_copy top_tx_reset       (.clk (tx_clk), .rst_in (tx_rst), .rst_out (top_tx_rst));
   reset_sync tx_io_reset_sync (.clk (tx_clk), .rst_in (seq_tx_io_reset), .rst_out (tx_io_rst));
+
+  // Copy the tx I/O reset for the crossing and the phase sampler, and in the
+  // link block for each link's I/O cells, since its loads sit on both sides
+  logic crossing_io_rst;
+  logic sampler_io_rst;
+
+  reset_copy crossing_io_reset (.clk (tx_clk), .rst_in (tx_io_rst), .rst_out (crossing_io_rst));
+  reset_copy sampler_io_reset  (.clk (tx_clk), .rst_in (tx_io_rst), .rst_out (sampler_io_rst));
   reset_sync tx_timing_reset_sync (.clk (tx_clk), .rst_in (ctrl_rst), .rst_out (tx_timing_rst));
 
   // Hold the PHY and the eth domains in reset after a hard reset
@@ -383,7 +402,7 @@ module ttc_top
     .PADDI   (onu_clk),
     .CLK     (tx_clk),
     .ECLK    (tx_eclk),
-    .LSR     (tx_io_rst),
+    .LSR     (sampler_io_rst),
     .SLIP    (1'b0),
     .RXDATA3 (sampled[3]),
     .RXDATA2 (sampled[2]),
@@ -476,8 +495,8 @@ module ttc_top
     .rx_stf_count         (rx_stf_count),
     .rx_sync              (rx_sync),
     .tx_clk               (tx_clk),
-    .tx_rst               (tx_rst),
-    .tx_base_rst          (tx_io_rst),
+    .tx_rst               (crossing_tx_rst),
+    .tx_base_rst          (crossing_io_rst),
     .tx_timing_rst        (tx_timing_rst),
     .sampled              (sampled),
     .bc_clk               (bc_clk),
@@ -522,7 +541,7 @@ module ttc_top
   logic        framers_open;
   logic        sc_req_open;
   logic        sc_req_valid;
-  logic        sc_req_ready;
+  logic [15:0] sc_req_space;
   logic [3:0]  sc_req_link;
   logic [7:0]  sc_req_op;
   logic [15:0] sc_req_addr;
@@ -552,15 +571,15 @@ module ttc_top
       drain_request <= links_drain || ctrl_drain || reconfig_drain;
 
   sync_bits #(.WIDTH(1), .RESET_VALUE(1'b1)) drain_sync (
-    .clk (tx_clk), .rst (tx_rst), .d (drain_request), .q (links_drained)
+    .clk (tx_clk), .rst (top_tx_rst), .d (drain_request), .q (links_drained)
   );
 
   assign links_strobe = tx_bx_strobe && !links_drained;
 
   // Let the link senders send only while the framers have request slots and
   // the links are not draining
-  always_ff @(posedge tx_clk or posedge tx_rst)
-    if (tx_rst)
+  always_ff @(posedge tx_clk or posedge top_tx_rst)
+    if (top_tx_rst)
       sc_req_open <= 1'b0;
     else
       sc_req_open <= framers_open && !links_drained;
@@ -609,7 +628,7 @@ module ttc_top
     .reg_error        (link_reg_error),
     .framers_open     (framers_open),
     .sc_req_valid     (sc_req_valid),
-    .sc_req_ready     (sc_req_ready),
+    .sc_req_space     (sc_req_space),
     .sc_req_link      (sc_req_link),
     .sc_req_op        (sc_req_op),
     .sc_req_addr      (sc_req_addr),
@@ -666,7 +685,7 @@ module ttc_top
     .bus_timeout      (eth_bus_timeout),
     .sc_req_open      (sc_req_open),
     .sc_req_valid     (sc_req_valid),
-    .sc_req_ready     (sc_req_ready),
+    .sc_req_space     (sc_req_space),
     .sc_req_link      (sc_req_link),
     .sc_req_op        (sc_req_op),
     .sc_req_addr      (sc_req_addr),
@@ -795,7 +814,7 @@ module ttc_top
     .rx_rst          (rx_rst),
     .rx_status       (rx_status),
     .tx_clk          (tx_clk),
-    .tx_rst          (tx_rst),
+    .tx_rst          (registers_tx_rst),
     .tx_status       (tx_status),
     .link_reg_valid  (link_reg_valid),
     .link_reg_write  (link_reg_write),
@@ -887,5 +906,13 @@ module ttc_top
     .USRMCLKTS (1'b0)
   );
   /* verilator lint_on PINMISSING */
+
+`ifndef SYNTHESIS
+  // Check that the two copies of the framers' space flags agree, since the
+  // request slice and the framers each decide a transfer from their own
+  always @(posedge tx_clk)
+    if (links.space_seen != ethernet.space_seen)
+      $error("ttc_top: space flags of the link block and the Ethernet unit differ");
+`endif
 
 endmodule

@@ -1,7 +1,9 @@
 // Ethernet scenarios
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <functional>
 #include <map>
 #include <memory>
@@ -1235,6 +1237,389 @@ void link_start(Testbench& bench)
     poll->active = false;
     bench.eth_settle(20 * bench.eth_lifetime());
     for (auto& front_end : bench.front_ends) front_end->on_request = nullptr;
+}
+
+namespace {
+
+// Links named by an option, a comma list or "all"; 0 when a name is not a link
+uint16_t links_named(const std::string& text)
+{
+    if (text == "all") return 0xffff;
+    uint16_t links = 0;
+    for (std::size_t start = 0; start <= text.size();) {
+        std::size_t comma = text.find(',', start);
+        if (comma == std::string::npos) comma = text.size();
+        std::string name = text.substr(start, comma - start);
+        char* end = nullptr;
+        long link = std::strtol(name.c_str(), &end, 10);
+        if (name.empty() || *end != 0 || link < 0 || link >= kLinks) return 0;
+        links = static_cast<uint16_t>(links | 1u << link);
+        start = comma + 1;
+    }
+    return links;
+}
+
+std::string link_list(uint16_t links)
+{
+    if (links == 0xffff) return "every link";
+    std::string text;
+    for (int link = 0; link < kLinks; ++link)
+        if (links >> link & 1) text += (text.empty() ? "link " : ", ") + std::to_string(link);
+    return text;
+}
+
+// Reads of the front-ends during a return-channel flood, and the counters read between them
+struct FloodReads {
+    bool polling = true;
+    bool sending = true;
+    std::optional<uint16_t> pending;
+    std::map<int, uint32_t> expected;      // per link, the value its register held when the read was sent
+    double next_send = 0;
+    uint32_t sent = 0;
+    uint32_t answered = 0;
+    uint32_t late = 0;
+    double worst = 0;
+    double quiet_worst = 0;
+    double flood_start = -1;
+    std::map<std::string, int> outcomes;
+
+    std::optional<uint16_t> counting;
+    std::array<uint32_t, kLinks> link_errors{};
+    std::optional<uint32_t> lost_baseline;
+    uint32_t lost = 0;
+    uint16_t reported_links = 0;
+    bool reported_lost = false;
+
+    std::map<std::string, double> first_failure;
+};
+
+// A failure of the scenario, with the first time of each kind kept for the summary
+void flood_failure(Testbench& bench, FloodReads& reads, double when, const std::string& kind, const std::string& text)
+{
+    if (!reads.first_failure.count(kind)) reads.first_failure[kind] = when;
+    bench.checker.fail(when, kind, text);
+}
+
+// LINK_ERROR_COUNT of every link and RECORD_LOST_COUNT, in one datagram
+std::vector<Request> counter_reads()
+{
+    std::vector<Request> reads;
+    for (int link = 0; link < kLinks; ++link) reads.push_back(protocol::reg_read(0x0460 + static_cast<uint32_t>(link)));
+    reads.push_back(protocol::reg_read(0x0453));
+    return reads;
+}
+
+// Take the counters; false when the datagram did not end OK
+bool take_counters(Testbench& bench, FloodReads& reads, uint16_t flooded, const DatagramResult* result)
+{
+    bool answered = result && result->done && !result->gave_up && result->header == 0 &&
+                    result->reply.replies.size() == kLinks + 1;
+    for (std::size_t i = 0; answered && i < result->reply.replies.size(); ++i)
+        answered &= result->reply.replies[i].status == 0;
+    if (!answered) {
+        bench.checker.fail(bench.now(), "scenario", "LINK_ERROR_COUNT and RECORD_LOST_COUNT read did not end OK");
+        return false;
+    }
+    double when = result->answered;
+    for (int link = 0; link < kLinks; ++link) {
+        reads.link_errors[static_cast<std::size_t>(link)] = first_word(result, static_cast<std::size_t>(link));
+        bool counted = reads.link_errors[static_cast<std::size_t>(link)] != 0;
+        if (!counted || !(flooded >> link & 1) || reads.reported_links >> link & 1) continue;
+        reads.reported_links = static_cast<uint16_t>(reads.reported_links | 1u << link);
+        char text[300];
+        std::snprintf(text, sizeof text,
+                      "LINK_ERROR_COUNT of flooded link %d reads %u: a front-end that follows the rules never causes "
+                      "a count, and the 20 us link timer is longer than the worst round trip (register protocol, "
+                      "Front-end links)",
+                      link, reads.link_errors[static_cast<std::size_t>(link)]);
+        flood_failure(bench, reads, when, "link errors", text);
+    }
+    uint32_t lost = first_word(result, kLinks);
+    if (!reads.lost_baseline) reads.lost_baseline = lost;
+    reads.lost = lost - *reads.lost_baseline;
+    if (reads.lost != 0 && !reads.reported_lost) {
+        reads.reported_lost = true;
+        flood_failure(bench, reads, when, "records lost",
+                      "RECORD_LOST_COUNT rose by " + std::to_string(reads.lost) +
+                          " while the monitor was set: nothing is dropped for lack of room (register protocol, "
+                          "Return-record rate)");
+    }
+    return true;
+}
+
+// One answered read datagram: every read OK with the front-end's data, within the bound
+void judge_reads(Testbench& bench, FloodReads& reads, const DatagramResult* result, double bound)
+{
+    ++reads.answered;
+    double when = result->answered;
+    double trip = result->answered - result->first_sent;
+    bool flooding = reads.flood_start >= 0 && result->first_sent >= reads.flood_start;
+    double& worst = flooding ? reads.worst : reads.quiet_worst;
+    worst = std::max(worst, trip);
+
+    bool accepted = !result->gave_up && result->header == 0 && result->reply.replies.size() == result->requests.size();
+    if (!accepted) {
+        reads.outcomes[result->gave_up ? "no reply" : protocol::header_status_name(result->header)]++;
+        char text[240];
+        std::snprintf(text, sizeof text, "FE_READ datagram sent at %.3f us %s", result->first_sent * 1e-6,
+                      result->gave_up ? "got no reply before the host gave up" : "was not ACCEPTED");
+        flood_failure(bench, reads, when, "front-end read", text);
+        return;
+    }
+    for (std::size_t i = 0; i < result->requests.size(); ++i) {
+        const Request& request = result->requests[i];
+        const protocol::Reply& reply = result->reply.replies[i];
+        int link = request.link;
+        uint32_t data = reply.data.empty() ? 0 : reply.data[0];
+        uint32_t held = reads.expected[link];
+        reads.outcomes[protocol::status_name(reply.status)]++;
+        if (reply.status == 0 && data == held) continue;
+        char text[400];
+        if (reply.status != 0)
+            std::snprintf(text, sizeof text,
+                          "FE_READ of 0x%04x on link %d sent at %.3f us ended %s %.1f us later, expected OK with the "
+                          "front-end's 0x%08x: its front-end answers in the next free slot, within the worst round "
+                          "trip (register protocol, Front-end links)",
+                          request.address, link, result->first_sent * 1e-6, protocol::status_name(reply.status),
+                          trip * 1e-6, held);
+        else
+            std::snprintf(text, sizeof text,
+                          "FE_READ of 0x%04x on link %d sent at %.3f us ended OK with data 0x%08x, but the front-end "
+                          "held 0x%08x from before it was sent",
+                          request.address, link, result->first_sent * 1e-6, data, held);
+        flood_failure(bench, reads, when, "front-end read", text);
+    }
+    if (trip > bound) {
+        ++reads.late;
+        char text[400];
+        std::snprintf(text, sizeof text,
+                      "FE_READ datagram sent at %.3f us answered after %.2f us, beyond the bound of %.2f us, which "
+                      "adds the Ethernet path to the worst link round trip of 11.1 us (register protocol, Front-end "
+                      "links)",
+                      result->first_sent * 1e-6, trip * 1e-6, bound * 1e-6);
+        flood_failure(bench, reads, when, "round trip", text);
+    }
+}
+
+}  // namespace
+
+// Review row E1: front-ends fill their return channels with BUFFER messages while a host reads them
+void return_flood(Testbench& bench)
+{
+    uint16_t flooded = links_named(bench.options.text("flood_links", "5"));
+    uint16_t polled = links_named(bench.options.text("read_links", bench.options.text("flood_links", "5")));
+    double span = bench.options.number("flood_us", 2000) * kMicrosecond;
+    double gap = bench.options.number("read_gap_us", 20) * kMicrosecond;
+    double quiet = bench.options.number("quiet_us", 60) * kMicrosecond;
+    bench.expect(flooded != 0 && polled != 0, "flood_links and read_links take link numbers 0 to 15, or all");
+    if (flooded == 0 || polled == 0) return;
+
+    // Answer bound for one read datagram. The link part is the worst link round trip of 11.1 us
+    // (register protocol, Front-end links), which counts both clock-domain crossings and 4 us of
+    // front-end response. The Ethernet part adds two turns of the link sequencer (about 1 us each,
+    // to send and to complete), the request and its reply on the wire at 8 ns per byte, the receive
+    // buffer read at one byte per eth_tx_clk cycle, and a record datagram on the wire and another
+    // waiting ahead of the reply at the transmit arbiter (338 wire bytes each). The limiter never
+    // holds the reply, because its bucket of 3,076 bytes refills in the gap between reads.
+    int requests = __builtin_popcount(polled);
+    double payload = 8 + 12.0 * requests;
+    double wire = std::max(payload + 28, 46.0) + 38;
+    constexpr double kByte = 8e3;
+    double bound = 11.1 * kMicrosecond + 2 * kMicrosecond + 2 * wire * kByte + (payload + 42) * kByte + 2 * 338 * kByte;
+
+    // Give every front-end register a value of its own, so that data from a stale reply cannot pass
+    constexpr uint16_t kFirst = 0x0100;
+    constexpr uint16_t kRegisters = 64;
+    for (int link = 0; link < kLinks; ++link)
+        for (uint16_t offset = 0; offset < kRegisters; ++offset)
+            bench.front_ends[static_cast<std::size_t>(link)]->write_register(
+                static_cast<uint16_t>(kFirst + offset), 0xfe000000u | static_cast<uint32_t>(link) << 16 | offset);
+
+    if (!start_card(bench)) return;
+    bench.eth_wait_quarantine();
+
+    // Set the monitor, and let its setting take effect at the next orbit mark
+    auto shared = std::make_shared<Monitor>();
+    Monitor& monitor = *shared;
+    start_monitor(bench, shared, 0);
+    bench.run_traffic(2 * bench.orbit_time());
+    std::array<uint64_t, kLinks> sent_before{};
+    for (int link = 0; link < kLinks; ++link)
+        sent_before[static_cast<std::size_t>(link)] =
+            bench.front_ends[static_cast<std::size_t>(link)]->counters().buffers_sent;
+
+    auto reads = std::make_shared<FloodReads>();
+    HostEndpoint& reader = bench.endpoint(1);
+    HostEndpoint& counter = bench.endpoint(2);
+    take_counters(bench, *reads, flooded, bench.exchange(counter, counter_reads()));
+    for (int link = 0; link < kLinks; ++link) {
+        uint32_t errors = reads->link_errors[static_cast<std::size_t>(link)];
+        if (errors != 0)
+            flood_failure(bench, *reads, bench.now(), "link errors",
+                          "LINK_ERROR_COUNT of link " + std::to_string(link) + " reads " + std::to_string(errors) +
+                              " before the flood");
+    }
+    std::printf("  monitor set, RECORD_LOST_COUNT %u; reads of %s every %.0f us after each answer, bound %.2f us\n",
+                *reads->lost_baseline, link_list(polled).c_str(), gap * 1e-6, bound * 1e-6);
+
+    // Read the front-ends one datagram at a time; the counters are read in the gap after each answer
+    repeat_every(bench, 0.1 * kMicrosecond, reads->polling,
+                 [&bench, &reader, &counter, reads, polled, flooded, gap, bound] {
+        if (reads->pending) {
+            const DatagramResult* result = reader.result(*reads->pending);
+            if (!result->done) return;
+            judge_reads(bench, *reads, result, bound);
+            reads->pending.reset();
+            reads->next_send = result->answered + gap;
+            if (!reads->counting) reads->counting = counter.send(counter_reads());
+        }
+        if (reads->counting) {
+            const DatagramResult* result = counter.result(*reads->counting);
+            if (result->done) {
+                take_counters(bench, *reads, flooded, result);
+                reads->counting.reset();
+            }
+        }
+        if (!reads->sending || reads->pending || bench.now() < reads->next_send) return;
+
+        // A new value before every read, in a register of its own, so that a late reply shows in the data
+        std::vector<Request> requests;
+        uint16_t address = static_cast<uint16_t>(kFirst + reads->sent % kRegisters);
+        for (int link = 0; link < kLinks; ++link) {
+            if (!(polled >> link & 1)) continue;
+            uint32_t value = 0xfe000000u | static_cast<uint32_t>(link) << 16 | (reads->sent & 0xffffu);
+            bench.front_ends[static_cast<std::size_t>(link)]->write_register(address, value);
+            reads->expected[link] = value;
+            requests.push_back(protocol::fe_read(link, address));
+        }
+        ++reads->sent;
+        reads->pending = reader.send(requests);
+    });
+
+    // Reads on quiet links first, for the round trip without a flood
+    bench.run_traffic(quiet);
+    std::printf("  %u read datagrams before the flood, worst round trip %.2f us\n", reads->answered,
+                reads->quiet_worst * 1e-6);
+
+    // Fill every free slot of the flooded return channels with BUFFER messages
+    bool early = false;
+    for (int link = 0; link < kLinks; ++link)
+        early |= bench.front_ends[static_cast<std::size_t>(link)]->counters().buffers_sent !=
+                 sent_before[static_cast<std::size_t>(link)];
+    bench.expect(!early, "a front-end sent a BUFFER before the flood, so the records cannot be counted exactly");
+    reads->flood_start = bench.now();
+    for (int link = 0; link < kLinks; ++link)
+        if (flooded >> link & 1) bench.front_ends[static_cast<std::size_t>(link)]->set_buffer_flood(true);
+    std::printf("  flood of BUFFER messages on %s from %.3f us for %.0f us\n", link_list(flooded).c_str(),
+                bench.now() * 1e-6, span * 1e-6);
+
+    // Watch the record buffers of the flooded links as the flood runs
+    uint16_t reported_drops = 0;
+    auto watch_records = [&](const std::string& when) {
+        uint32_t level = 0, drops = 0;
+        for (int link = 0; link < kLinks; ++link) {
+            if (!(flooded >> link & 1)) continue;
+            std::string name = "LINK" + std::to_string(link);
+            uint32_t value = 0;
+            bool read_level = bench.read_register(name + "_QUEUE_LEVEL", value);
+            level = std::max(level, value);
+            bool read_drops = bench.read_register(name + "_RECORD_DROP_COUNT", value);
+            bench.expect(read_level && read_drops, name + "_QUEUE_LEVEL and _RECORD_DROP_COUNT read " + when);
+            drops += value;
+            if (value == 0 || reported_drops >> link & 1) continue;
+            reported_drops = static_cast<uint16_t>(reported_drops | 1u << link);
+            flood_failure(bench, *reads, bench.now(), "records dropped",
+                          "RECORD_DROP_COUNT of flooded link " + std::to_string(link) + " reads " +
+                              std::to_string(value) + " (" + when +
+                              "): nothing is dropped for lack of room (register protocol, Return-record rate)");
+        }
+        uint64_t buffers = 0;
+        uint32_t errors = 0;
+        for (int link = 0; link < kLinks; ++link) {
+            buffers += bench.front_ends[static_cast<std::size_t>(link)]->counters().buffers_sent -
+                       sent_before[static_cast<std::size_t>(link)];
+            if (flooded >> link & 1) errors += reads->link_errors[static_cast<std::size_t>(link)];
+        }
+        std::printf("  %s: %u read datagrams, worst round trip %.2f us, %u beyond the bound; reads", when.c_str(),
+                    reads->answered, reads->worst * 1e-6, reads->late);
+        for (const auto& [outcome, count] : reads->outcomes) std::printf(" %s %d", outcome.c_str(), count);
+        std::printf("; %llu BUFFERs sent, record buffer level up to %u, RECORD_DROP_COUNT %u, LINK_ERROR_COUNT %u, "
+                    "RECORD_LOST_COUNT +%u\n",
+                    static_cast<unsigned long long>(buffers), level, drops, errors, reads->lost);
+        std::fflush(stdout);
+    };
+    constexpr double kStep = 50 * kMicrosecond;
+    while (bench.now() < reads->flood_start + span && !bench.timed_out()) {
+        bench.run_traffic(std::min(kStep, reads->flood_start + span - bench.now()));
+        char when[64];
+        std::snprintf(when, sizeof when, "%.0f us into the flood", (bench.now() - reads->flood_start) * 1e-6);
+        watch_records(when);
+    }
+
+    // Stop the flood and the reads, and let the record buffers drain: 4 orbits, and the time to
+    // hand over a full record buffer of 512 records at one every 16 tx_clk cycles (68.1 us)
+    for (int link = 0; link < kLinks; ++link) bench.front_ends[static_cast<std::size_t>(link)]->set_buffer_flood(false);
+    reads->sending = false;
+    double stopped = bench.now();
+    double limit = stopped + 200 * kMicrosecond;
+    while ((reads->pending || reads->counting) && bench.now() < limit && !bench.timed_out())
+        bench.run_traffic(kMicrosecond);
+    bench.expect(!reads->pending && !reads->counting, "the last read datagram was not answered within 200 us");
+    reads->polling = false;
+    double drained = stopped + 4 * bench.orbit_time() + 68.1 * kMicrosecond;
+    if (bench.now() < drained) bench.run_traffic(drained - bench.now());
+    take_counters(bench, *reads, flooded, bench.exchange(counter, counter_reads()));
+    watch_records("after the drain");
+    stop_monitor(bench, monitor);
+
+    // Every link's record buffer dropped nothing
+    for (int link = 0; link < kLinks; ++link) {
+        uint32_t drops = 0;
+        bool done = bench.read_register("LINK" + std::to_string(link) + "_RECORD_DROP_COUNT", drops);
+        bench.expect(done, "RECORD_DROP_COUNT of link " + std::to_string(link) + " read");
+        if (done && drops != 0 && !(reported_drops >> link & 1))
+            flood_failure(bench, *reads, bench.now(), "records dropped",
+                          "RECORD_DROP_COUNT of link " + std::to_string(link) + " reads " + std::to_string(drops));
+    }
+    if (monitor.dropped != 0)
+        flood_failure(bench, *reads, bench.now(), "records lost",
+                      std::to_string(monitor.dropped) + " records counted as not summarized in the record datagrams");
+
+    // Every BUFFER sent is counted in a summary. The flood starts two orbits after the monitor
+    // setting and ends, drained, before it is cleared, so the comparison is exact.
+    std::string counts;
+    uint64_t summarized_total = 0, sent_total = 0;
+    for (int link = 0; link < kLinks; ++link) {
+        uint64_t sent = bench.front_ends[static_cast<std::size_t>(link)]->counters().buffers_sent -
+                        sent_before[static_cast<std::size_t>(link)];
+        uint64_t summarized = monitor.buffer_counts[link];
+        sent_total += sent;
+        summarized_total += summarized;
+        if (flooded >> link & 1)
+            counts += " " + std::to_string(link) + ":" + std::to_string(summarized) + "/" + std::to_string(sent);
+        if (summarized == sent) continue;
+        flood_failure(bench, *reads, bench.now(), "records summarized",
+                      "link " + std::to_string(link) + ": " + std::to_string(summarized) +
+                          " BUFFER records in the record datagrams, but its front-end sent " + std::to_string(sent) +
+                          " BUFFER messages: nothing is dropped for lack of room, only detail (register protocol, "
+                          "Return-record rate)");
+    }
+    std::printf("  %zu record datagrams; BUFFER records summarized/sent per flooded link:%s; %llu of %llu in all\n",
+                monitor.records.size(), counts.c_str(), static_cast<unsigned long long>(summarized_total),
+                static_cast<unsigned long long>(sent_total));
+    bench.expect(sent_total > 0, "no BUFFER message was sent");
+    bench.expect(reads->answered > 2 && reads->worst > 0, "no read was answered during the flood");
+
+    std::vector<std::pair<double, std::string>> firsts;
+    for (const auto& [check, when] : reads->first_failure) firsts.emplace_back(when, check);
+    std::sort(firsts.begin(), firsts.end());
+    std::printf("  first failures:");
+    if (firsts.empty()) std::printf(" none");
+    for (const auto& [when, check] : firsts)
+        std::printf(" %s at %.3f us (%.1f us into the flood);", check.c_str(), when * 1e-6,
+                    (when - reads->flood_start) * 1e-6);
+    std::printf("\n");
+    check_delivery(bench);
 }
 
 }  // namespace tb

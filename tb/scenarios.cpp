@@ -1936,6 +1936,7 @@ const std::vector<Scenario> kScenarios = {
     {"eth_stall", eth_stall},
     {"access_in_resets", access_in_resets},
     {"link_start", link_start},
+    {"return_flood", return_flood},
 };
 
 // Several scenarios after one bring-up, each with its own result

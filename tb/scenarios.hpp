@@ -34,6 +34,7 @@ void flood(Testbench& bench);
 void eth_stall(Testbench& bench);
 void access_in_resets(Testbench& bench);
 void link_start(Testbench& bench);
+void return_flood(Testbench& bench);
 const Scenario* find_scenario(const std::string& name);
 void report_totals(const Testbench& bench);
 

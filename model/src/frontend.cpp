@@ -225,8 +225,21 @@ ReturnFrameSent FrontEndModel::send_return_frame()
         sent.after_reset = ++after_reset_;
         busy = true;
     } else if (track_frame_ < 0) {
-        symbol = sender_.next_symbol(first_track_ ? 0 : interval - since_track_);
+        int room = first_track_ ? 0 : interval - since_track_;
+        static const int buffer_frames =
+            static_cast<int>(encode_return_message(ReturnMessage{ReturnMessageType::Buffer}).size()) + 1;
+        if (buffer_flood_ && sender_.idle() && room >= buffer_frames) {
+            ReturnMessage buffer;
+            buffer.type = ReturnMessageType::Buffer;
+            buffer.buffer_level = buffer_level_;
+            buffer.flags = buffer_flags_;
+            sender_.queue(buffer);
+            ++counters_.buffer_records;
+        }
+        symbol = sender_.next_symbol(room);
         counters_.holds += sender_.held();
+        if (sender_.ended() == ReturnMessageType::Buffer)
+            ++counters_.buffers_sent;
     } else if (track_frame_ < 2) {
         static const std::vector<uint8_t> track = encode_return_message(ReturnMessage{ReturnMessageType::Track});
         symbol = track[static_cast<std::size_t>(track_frame_)];

@@ -653,6 +653,7 @@ void ReturnChannelSender::reset()
     current_.clear();
     position_ = 0;
     held_ = false;
+    ended_.reset();
 }
 
 void ReturnChannelSender::queue(const ReturnMessage& message) { queue_.push_back(message); }
@@ -660,6 +661,7 @@ void ReturnChannelSender::queue(const ReturnMessage& message) { queue_.push_back
 uint8_t ReturnChannelSender::next_symbol(int room)
 {
     held_ = false;
+    ended_.reset();
     if (current_.empty() && !queue_.empty()) {
         std::vector<uint8_t> next = encode_return_message(queue_.front());
         next.push_back(0);
@@ -668,12 +670,17 @@ uint8_t ReturnChannelSender::next_symbol(int room)
             return 0;
         }
         current_ = std::move(next);
+        current_type_ = queue_.front().type;
         queue_.pop_front();
         position_ = 0;
     }
     if (current_.empty())
         return 0;
     uint8_t value = current_[position_];
+
+    // The CRC symbol comes just before the idle symbol
+    if (position_ + 2 == current_.size())
+        ended_ = current_type_;
     if (++position_ == current_.size())
         current_.clear();
     return value;

@@ -26,6 +26,7 @@ struct Sent {
     int gap = 0;            // from the decoded symbols
     bool track_type = false;
     bool track_crc = false;
+    uint8_t start = 0;      // type symbol of a message that starts here
 };
 
 // Decodes a return stream and marks TRACKs and their gaps from the symbols alone
@@ -60,6 +61,7 @@ public:
             CHECK(body >= 0);
             left_ = body + 1;
             frame.track_type = type_ == kTrackType;
+            frame.start = type_;
         }
         frames.push_back(frame);
     }
@@ -1105,6 +1107,88 @@ void misframe_count()
     check::where("");
 }
 
+void flood()
+{
+    check::group("a BUFFER flood fills every free slot, and a reply takes the next one");
+    constexpr uint8_t kBuffer = 0x02;
+    constexpr uint8_t kReply = 0x03;
+    ttc::FrontEndModel front_end = with_interval(0);
+    front_end.set_buffer_flood(true);
+    Decoder decoder;
+    const int queued = kGap + 2 * kShort + 61;
+    int frames = kGap + 5 * kShort;
+    for (int i = 0; i < frames; i++) {
+        if (i == queued)
+            front_end.queue_return_message(reply(4));
+        decoder.push(front_end.send_return_frame());
+    }
+    check_tracks(decoder);
+    std::vector<int> tracks = decoder.track_starts();
+    CHECK((tracks == std::vector<int>{kGap, kGap + kShort, kGap + 2 * kShort, kGap + 3 * kShort, kGap + 4 * kShort}));
+
+    // Nothing before the end of the first gap but its TRACK
+    for (int i = 0; i < kGap + 2 + kGap; i++)
+        CHECK_EQ(decoder.frames[static_cast<std::size_t>(i)].start, i == kGap ? kTrackType : 0);
+
+    // Messages back to back from the end of each gap: 86 free frames hold 17 BUFFERs, or the reply and 15
+    int reply_start = -1;
+    uint64_t buffers = 0;
+    for (std::size_t n = 0; n + 1 < tracks.size(); n++) {
+        int counted = 0;
+        int free = tracks[n] + 2 + kGap;
+        bool with_reply = false;
+        for (int i = tracks[n] + 2 + kGap; i < tracks[n + 1]; i++) {
+            uint8_t start = decoder.frames[static_cast<std::size_t>(i)].start;
+            if (start == 0)
+                continue;
+            check::where(check::format("message at frame %d", i));
+            CHECK(start == kBuffer || start == kReply);
+            CHECK_EQ(i, free);
+            free = i + (start == kReply ? 11 : 5);
+            if (start == kReply) {
+                CHECK_EQ(reply_start, -1);
+                reply_start = i;
+                with_reply = true;
+            } else {
+                ++counted;
+            }
+        }
+        buffers += static_cast<uint64_t>(counted);
+        check::where(check::format("interval from frame %d", tracks[n]));
+        CHECK_EQ(counted, with_reply ? 15 : 17);
+    }
+    check::where("");
+    CHECK(reply_start >= queued && reply_start < queued + 5);
+    if (reply_start >= 0)
+        CHECK(symbols_from(decoder, reply_start, 10) == ttc::encode_return_message(reply(4)));
+
+    // A BUFFER counts as sent once its CRC symbol has gone
+    for (int i = tracks.back() + 2 + kGap; i + 3 < frames; i++)
+        buffers += decoder.frames[static_cast<std::size_t>(i)].start == kBuffer;
+    CHECK_EQ(front_end.counters().buffers_sent, buffers);
+
+    check::group("a flood that stops ends the BUFFER in progress and starts no other");
+    int stop = -1;
+    for (int i = frames; stop < 0; i++) {
+        decoder.push(front_end.send_return_frame());
+        if (decoder.frames.back().start == kBuffer)
+            stop = i + 2;
+    }
+    for (int i = static_cast<int>(decoder.frames.size()); i < stop; i++)
+        decoder.push(front_end.send_return_frame());
+    uint64_t before = front_end.counters().buffers_sent;
+    front_end.set_buffer_flood(false);
+    for (int i = stop; i < stop + 3 * kShort; i++)
+        decoder.push(front_end.send_return_frame());
+    check_tracks(decoder);
+    CHECK(symbols_from(decoder, stop - 2, 5)[4] == 0);
+    for (int i = stop; i < stop + 3 * kShort; i++)
+        CHECK(decoder.frames[static_cast<std::size_t>(i)].start == 0 ||
+              decoder.frames[static_cast<std::size_t>(i)].start == kTrackType);
+    CHECK_EQ(front_end.counters().buffers_sent, before + 1);
+    CHECK_EQ(front_end.counters().buffer_records, front_end.counters().buffers_sent);
+}
+
 }  // namespace
 
 int main(int argc, char** argv)
@@ -1121,5 +1205,6 @@ int main(int argc, char** argv)
     schedule_rule();
     reset_idle();
     misframe_count();
+    flood();
     return check::finish();
 }

@@ -55,7 +55,8 @@ struct FrontEndCounters {
     uint64_t sc_executed = 0;
     uint64_t sc_duplicates = 0;
     uint64_t acks = 0;
-    uint64_t buffer_records = 0;
+    uint64_t buffer_records = 0;   // BUFFER messages queued
+    uint64_t buffers_sent = 0;     // BUFFER messages whose CRC symbol has been sent
     uint64_t tracks = 0;
     uint64_t holds = 0;            // frames in which a queued message waited for the next TRACK
 };
@@ -90,6 +91,10 @@ public:
     void queue_return_message(const ReturnMessage& message) { sender_.queue(message); }
     void set_acknowledge(bool enabled) { config_.acknowledge = enabled; }
     void set_buffer_period(int frames) { config_.buffer_period_bx = frames; }
+    // Fill every free slot of the return channel with a BUFFER message. A
+    // BUFFER starts only in a frame in which nothing else is waiting and it
+    // fits before the next TRACK, so it never delays another message.
+    void set_buffer_flood(bool on) { buffer_flood_ = on; }
 
     // Slow-control test controls: delay every SC_REPLY, hold them back, or
     // lose the next requests or replies on the link
@@ -138,6 +143,7 @@ private:
     uint8_t buffer_flags_ = 0;
     bool buffer_changed_ = false;
     int buffer_countdown_ = 0;
+    bool buffer_flood_ = false;
     std::deque<std::pair<int, uint32_t>> pending_acks_;   // countdown, orbit
     int strobes_due_ = 0;
     int track_interval_ = kTrackIntervalDefault;

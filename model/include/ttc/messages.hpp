@@ -268,12 +268,16 @@ public:
     // The idle symbol after the last message has been sent, so one may start
     bool between_messages() const { return current_.empty(); }
     std::size_t queued() const { return queue_.size(); }
+    // Type of the message whose CRC symbol the last call sent
+    std::optional<ReturnMessageType> ended() const { return ended_; }
 
 private:
     std::deque<ReturnMessage> queue_;
     std::vector<uint8_t> current_;
+    ReturnMessageType current_type_ = ReturnMessageType::Ack;
     std::size_t position_ = 0;
     bool held_ = false;
+    std::optional<ReturnMessageType> ended_;
 };
 
 }  // namespace ttc

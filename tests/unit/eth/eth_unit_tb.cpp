@@ -1,5 +1,6 @@
 // Ethernet unit testbench
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -7,6 +8,7 @@
 #include <functional>
 #include <map>
 #include <memory>
+#include <optional>
 #include <string>
 #include <vector>
 
@@ -138,6 +140,17 @@ public:
     int orbit_length = 64;
     uint32_t tx_orbit = 1000;
     uint64_t orbits_started = 0;
+    int bunch() const { return bunch_; }
+
+    // Link block stand-in on the rec port: the source offers a record after
+    // a tx_clk edge, and each record that moves is reported with its orbit
+    struct Record {
+        int link;
+        int type;
+        uint64_t data;
+    };
+    std::function<std::optional<Record>()> record_source;
+    std::function<void(const Record& record, uint32_t orbit)> record_moved;
 
 private:
     void ctrl_before();
@@ -171,7 +184,9 @@ private:
     bool bus_ready_pulse_ = false;
 
     // tx_clk stand-ins
-    bool req_valid_ = false, req_ready_ = true;
+    bool req_valid_ = false, req_moves_ = false;
+    uint16_t space_seen_ = 0;
+    bool request_rst_ = true;
     struct Message {
         int link;
         uint8_t seq, op;
@@ -181,6 +196,9 @@ private:
     bool rep_ready_ = false;
     std::deque<std::pair<double, std::array<uint32_t, 4>>> replies_;   // due time, link seq status data
     bool rep_valid_ = false;
+    bool rec_pending_ = false, rec_moves_ = false;
+    Record rec_{};
+    uint32_t rec_orbit_ = 0;
     int tx_phase_ = 0;
     int bc0_seen_ = 0;
     int bunch_ = 0;
@@ -214,7 +232,7 @@ Bench::Bench(uint64_t seed)
 {
     Veth_unit& top = *top_;
     top.eth_rx_rst = top.eth_tx_rst = top.tx_rst = top.tx_timing_rst = top.ctrl_hard_rst = 1;
-    top.sc_req_ready = 1;
+    top.sc_req_space = 0xffff;
     top.rec_valid = 0;
 
     ttc::eth::ProtocolTiming& timing = model.timing();
@@ -377,6 +395,19 @@ void Bench::tx_before()
     req_valid_ = top.sc_req_valid != 0;
     req_ = {top.sc_req_link, top.sc_req_seq, top.sc_req_op, top.sc_req_addr, top.sc_req_data};
     rep_ready_ = top.sc_rep_ready != 0;
+
+    // Follow the unit's flag and reset copies through this edge
+    // A request moves when the flag of its link, registered at the edge
+    // before, is set and the copy of tx_rst, released one edge after it, is
+    // clear.
+    bool copy = request_rst_ || top.tx_rst;
+    req_moves_ = req_valid_ && !copy && (space_seen_ >> req_.link & 1);
+    space_seen_ = copy ? 0 : top.sc_req_space;
+    request_rst_ = top.tx_rst;
+
+    // A record moves in the orbit that runs up to this edge
+    rec_moves_ = top.rec_valid && top.rec_ready;
+    rec_orbit_ = tx_orbit;
 }
 
 void Bench::tx_after()
@@ -393,8 +424,8 @@ void Bench::tx_after()
     if (top.tx_rst) bc0_seen_ = 0;
     top.sc_req_open = !top.tx_rst && bc0_seen_ >= 2;
 
-    // A message moves when valid and ready were both high at the edge
-    if (req_valid_ && req_ready_ && !top.tx_rst) {
+    // Answer a request that moved
+    if (req_moves_) {
         FrontEnd& front_end = front_ends[static_cast<std::size_t>(req_.link)];
         bool lost = front_end.drop_requests > 0;
         if (lost) --front_end.drop_requests;
@@ -426,8 +457,12 @@ void Bench::tx_after()
             else replies_.push_back({now_ + front_end.delay, reply});
         }
     }
-    req_ready_ = random.below(8) != 0;
-    top.sc_req_ready = req_ready_;
+
+    // Give each framer space most of the time
+    uint16_t space = 0;
+    for (int link = 0; link < 16; ++link)
+        if (random.below(8) != 0) space = static_cast<uint16_t>(space | 1u << link);
+    top.sc_req_space = space;
 
     // Replies in order of their due time
     if (rep_valid_ && rep_ready_) {
@@ -445,6 +480,22 @@ void Bench::tx_after()
         rep_valid_ = true;
     }
     top.sc_rep_valid = rep_valid_;
+
+    // Offer the next record once the last one moved
+    if (rec_moves_) {
+        rec_pending_ = false;
+        if (record_moved) record_moved(rec_, rec_orbit_);
+    }
+    if (!rec_pending_ && record_source && !top.tx_rst) {
+        if (std::optional<Record> next = record_source()) {
+            rec_ = *next;
+            rec_pending_ = true;
+            top.rec_link = static_cast<uint8_t>(rec_.link);
+            top.rec_type = static_cast<uint8_t>(rec_.type);
+            top.rec_data = rec_.data;
+        }
+    }
+    top.rec_valid = rec_pending_;
 
     // One BX every three tx_clk cycles, a decision on the code of each BX
     top.tx_bx_strobe = 0;
@@ -764,6 +815,173 @@ void flood(Bench& bench)
     bench.expect(low >= 1600, "limiter passes at least 80% of its rate under load");
 }
 
+// ACK records and BUFFER groups on the rec port against the record datagrams
+void records(Bench& bench)
+{
+    start(bench);
+    struct Summary {
+        uint32_t acks = 0, first = 0, last = 0, status = 0;
+        uint32_t buffers = 0, highest = 0, level = 0, flags = 0;
+    };
+    struct Orbit {
+        std::array<Summary, 16> links{};
+        uint64_t records = 0;
+    };
+    std::map<uint32_t, Orbit> expected;
+    std::map<uint32_t, bool> received;
+    uint64_t acks = 0, groups = 0, records_fed = 0, summaries_checked = 0, saturated = 0;
+    std::optional<uint32_t> sequence;
+    bool feeding = false;
+
+    // Offer a record in most BX, none in the two BX on either side of BX 0
+    bench.record_source = [&]() -> std::optional<Bench::Record> {
+        int bunch = bench.bunch();
+        if (!feeding || bunch < 2 || bunch > bench.orbit_length - 3 || bench.random.below(4) == 0) return std::nullopt;
+        Bench::Record record{static_cast<int>(bench.random.below(16)), 1, 0};
+        if (bench.random.below(3) == 0) {
+            record.data = static_cast<uint64_t>(bench.random.next() & 0xffffffffu) << 4 | bench.random.below(16);
+            return record;
+        }
+        uint64_t count = bench.random.below(60) == 0 ? 20000 + bench.random.below(45536) : 1 + bench.random.below(40);
+        uint64_t highest = bench.random.below(256);
+        uint64_t level = bench.random.below(static_cast<uint32_t>(highest) + 1);
+        record.type = 2;
+        record.data = count << 20 | highest << 12 | level << 4 | bench.random.below(16);
+        return record;
+    };
+
+    // Fold each record that moved into its orbit's summary, as the datagram must
+    bench.record_moved = [&](const Bench::Record& record, uint32_t orbit) {
+        Orbit& entry = expected[orbit];
+        Summary& summary = entry.links[static_cast<std::size_t>(record.link)];
+        if (record.type == 1) {
+            if (summary.acks == 0) summary.first = static_cast<uint32_t>(record.data >> 4);
+            summary.acks = std::min<uint32_t>(summary.acks + 1, 65535);
+            summary.last = static_cast<uint32_t>(record.data >> 4);
+            summary.status = static_cast<uint32_t>(record.data & 0xf);
+            entry.records += 1;
+            ++acks;
+        } else {
+            uint32_t count = static_cast<uint32_t>(record.data >> 20 & 0xffff);
+            uint32_t highest = static_cast<uint32_t>(record.data >> 12 & 0xff);
+            if (summary.buffers == 0 || highest > summary.highest) summary.highest = highest;
+            summary.buffers = std::min<uint32_t>(summary.buffers + count, 65535);
+            summary.level = static_cast<uint32_t>(record.data >> 4 & 0xff);
+            summary.flags = static_cast<uint32_t>(record.data & 0xf);
+            entry.records += count;
+            ++groups;
+        }
+        records_fed += record.type == 1 ? 1 : (record.data >> 20 & 0xffff);
+    };
+
+    // Check each record datagram against the orbit it names
+    const uint16_t port = 50100;
+    const uint32_t ip = 0xc0a80170;
+    const Mac mac = ttc::eth::mac_from(0x02000000b000);
+    bench.model.on_other_udp = [&](double when, const ttc::eth::ParsedFrame& frame) {
+        if (frame.destination != mac || frame.ip_destination != ip || frame.destination_port != port ||
+            frame.source_port != ttc::eth::kRegisterPort)
+            return false;
+        const Bytes& payload = frame.udp_payload;
+        auto word = [&](std::size_t at) {
+            return static_cast<uint32_t>(payload[at]) << 24 | static_cast<uint32_t>(payload[at + 1]) << 16 |
+                   static_cast<uint32_t>(payload[at + 2]) << 8 | payload[at + 3];
+        };
+        if (payload.size() >= 2 && (payload[0] << 8 | payload[1]) == 0x5450) return true;
+        if (payload.size() != 16 + 16 * 16 || (payload[0] << 8 | payload[1]) != 0x5452 || payload[2] != 2 ||
+            (payload[8] << 8 | payload[9]) != 16) {
+            bench.fail(when, "records", "record datagram of " + std::to_string(payload.size()) + " bytes");
+            return true;
+        }
+        uint32_t orbit = word(4);
+        uint32_t number = word(12);
+        if (number != (sequence ? *sequence + 1 : 0))
+            bench.fail(when, "records", "record datagram sequence " + std::to_string(number));
+        sequence = number;
+        if ((payload[10] << 8 | payload[11]) != 0)
+            bench.fail(when, "records", "orbit " + std::to_string(orbit) + " dropped " +
+                                            std::to_string(payload[10] << 8 | payload[11]) + " records");
+        received[orbit] = true;
+        const Orbit wanted = expected.count(orbit) ? expected[orbit] : Orbit{};
+        for (std::size_t link = 0; link < 16; ++link) {
+            const Summary& summary = wanted.links[link];
+            std::size_t at = 16 + 16 * link;
+            std::array<uint32_t, 8> seen = {payload[at], static_cast<uint32_t>(payload[at + 1]),
+                                            static_cast<uint32_t>(payload[at + 2] << 8 | payload[at + 3]), word(at + 4),
+                                            word(at + 8), static_cast<uint32_t>(payload[at + 12] << 8 | payload[at + 13]),
+                                            payload[at + 14], payload[at + 15]};
+            std::array<uint32_t, 8> want = {static_cast<uint32_t>(link), summary.status << 4 | summary.flags,
+                                            summary.acks, summary.first, summary.last, summary.buffers,
+                                            summary.level, summary.highest};
+            ++summaries_checked;
+            if (summary.buffers == 65535) ++saturated;
+            if (seen != want) {
+                char text[200];
+                std::snprintf(text, sizeof text,
+                              "orbit %u link %zu: flags %02x, %u ACKs %u to %u, %u BUFFER, last %u, highest %u; "
+                              "expected %02x, %u ACKs %u to %u, %u BUFFER, last %u, highest %u",
+                              orbit, link, seen[1], seen[2], seen[3], seen[4], seen[5], seen[6], seen[7], want[1],
+                              want[2], want[3], want[4], want[5], want[6], want[7]);
+                bench.fail(when, "records", text);
+            }
+        }
+        return true;
+    };
+
+    // Feed records with MONITOR_PORT at 0, so that every one is lost
+    std::printf("  records with no monitor host\n");
+    bench.exchange(host(bench, 0), {protocol::reg_write(0x0408, 0), protocol::reg_write(0x0403, 125000000)});
+    feeding = true;
+    bench.run_for(40 * kUs);
+    feeding = false;
+    bench.run_for(10 * kUs);
+    uint32_t lost_first = read_word(bench, 0x0453);
+    std::printf("  RECORD_LOST_COUNT %u for %llu records\n", lost_first, static_cast<unsigned long long>(records_fed));
+    bench.expect(lost_first == records_fed, "RECORD_LOST_COUNT " + std::to_string(lost_first) + " for " +
+                                                std::to_string(records_fed) + " records fed with no monitor host");
+
+    // Feed records to the monitor host, one datagram per orbit while a bank is free
+    std::printf("  records to the monitor host\n");
+    bench.exchange(host(bench, 0), {protocol::reg_write(0x0404, 0x0200), protocol::reg_write(0x0405, 0x0000b000),
+                                    protocol::reg_write(0x0406, ip), protocol::reg_write(0x0407, port)});
+    feeding = true;
+    bench.run_for(300 * kUs);
+    feeding = false;
+    bench.run_for(100 * kUs);
+
+    // Stop the datagrams before the counters are read
+    bench.exchange(host(bench, 0), {protocol::reg_write(0x0407, 0)});
+    bench.run_for(20 * kUs);
+
+    // Count the records of every orbit that no datagram summarized
+    uint64_t lost = 0, orbits_lost = 0;
+    for (const auto& [orbit, entry] : expected) {
+        if (received.count(orbit)) continue;
+        lost += entry.records;
+        ++orbits_lost;
+    }
+    uint32_t lost_count = read_word(bench, 0x0453);
+    uint32_t datagrams = read_word(bench, 0x0452);
+    std::printf("  %llu records, %llu of them ACK records and the rest in %llu groups, %zu record datagrams, %llu "
+                "summaries checked, %llu saturated; %llu records lost in %llu orbits, RECORD_LOST_COUNT %u, "
+                "RECORD_DATAGRAM_COUNT %u\n",
+                static_cast<unsigned long long>(records_fed), static_cast<unsigned long long>(acks),
+                static_cast<unsigned long long>(groups), received.size(),
+                static_cast<unsigned long long>(summaries_checked), static_cast<unsigned long long>(saturated),
+                static_cast<unsigned long long>(lost), static_cast<unsigned long long>(orbits_lost), lost_count,
+                datagrams);
+    bench.expect(lost_count == lost, "RECORD_LOST_COUNT " + std::to_string(lost_count) + ", " + std::to_string(lost) +
+                                         " records in orbits with no datagram");
+    bench.expect(datagrams == received.size(), "RECORD_DATAGRAM_COUNT " + std::to_string(datagrams) + ", " +
+                                                   std::to_string(received.size()) + " datagrams received");
+    bench.expect(received.size() >= 40 && saturated > 0,
+                 "only " + std::to_string(received.size()) + " record datagrams and " + std::to_string(saturated) +
+                     " saturated BUFFER counts");
+    bench.record_source = nullptr;
+    bench.record_moved = nullptr;
+    bench.model.on_other_udp = [](double, const ttc::eth::ParsedFrame&) { return true; };
+}
+
 // The unit as the protocol cases see it
 class UnitRig : public tb::ProtocolRig {
 public:
@@ -903,6 +1121,7 @@ int main(int argc, char** argv)
     if (scenario == "basic") basic(bench);
     else if (scenario == "resets") resets(bench);
     else if (scenario == "flood") flood(bench);
+    else if (scenario == "records") records(bench);
     else if (scenario == "protocol") protocol_cases(bench);
     else bench.fail(0, "scenario", "unknown scenario " + scenario);
 

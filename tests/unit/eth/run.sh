@@ -50,7 +50,7 @@ verilator --cc --exe --build --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style
 cases=$(ls "$root"/tests/cases/protocol/*.txt | xargs -n1 basename | sed 's/\.txt$//' \
   | grep -v -x -e saturation -e reconfigure_guard | paste -sd, -)
 runs=("basic seed=1 phy_ppm=100" "basic seed=2 phy_ppm=-100 osc_ppm=30" "resets seed=3" "flood seed=4 phy_ppm=-37"
-      "protocol seed=5 cases=$cases")
+      "protocol seed=5 cases=$cases" "records seed=6 phy_ppm=50")
 [ -n "${RUN_ONLY:-}" ] && runs=("$RUN_ONLY")
 
 for run in "${runs[@]}"; do

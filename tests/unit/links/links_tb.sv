@@ -54,7 +54,12 @@ module links_tb;
   // Clocks and reset
   logic tx_eclk = 1'b0;
   logic tx_clk  = 1'b0;
-  logic tx_rst  = 1'b1;
+  logic tx_rst  = 1'b0;
+
+  // Raise the tx reset just after time 0
+  // The reset copies in the link block are set by an edge of tx_rst, so a
+  // reset that starts high would leave them clear until the first clock.
+  initial #1 tx_rst = 1'b1;
 
   initial begin
     forever begin
@@ -98,7 +103,7 @@ module links_tb;
   logic        reg_error;
 
   logic        sc_req_valid = 1'b0;
-  logic        sc_req_ready;
+  logic [15:0] sc_req_space;
   logic [3:0]  sc_req_link = '0;
   logic [7:0]  sc_req_op = '0;
   logic [15:0] sc_req_addr = '0;
@@ -118,7 +123,10 @@ module links_tb;
   logic [1:0]  rec_type;
   logic [35:0] rec_data;
 
-  ttc_links dut (
+  // Take the card's framer queues of 16 requests
+  ttc_links #(
+    .QUEUE_DEPTH (16)
+  ) dut (
     .tx_clk           (tx_clk),
     .tx_sclk_right    (tx_clk),
     .tx_eclk_left     (tx_eclk),
@@ -157,7 +165,7 @@ module links_tb;
     .reg_rdata        (reg_rdata),
     .reg_error        (reg_error),
     .sc_req_valid     (sc_req_valid),
-    .sc_req_ready     (sc_req_ready),
+    .sc_req_space     (sc_req_space),
     .sc_req_link      (sc_req_link),
     .sc_req_op        (sc_req_op),
     .sc_req_addr      (sc_req_addr),
@@ -402,6 +410,10 @@ module links_tb;
   int          replies_seen = 0;
   int          acks_recorded = 0;
   int          buffers_recorded = 0;
+  int          groups_recorded = 0;
+  int          groups_merged = 0;
+  int          groups_peaked = 0;
+  int          largest_group = 0;
 
   // Return symbols waiting to go out per link
   logic [5:0]  return_symbols [16][$];
@@ -417,6 +429,7 @@ module links_tb;
   logic [35:0] message_key    [int];
   longint      message_first  [int];
   longint      message_last   [int];
+  int          message_remaining [int];
   bit          message_delivered [int];
   int          message_watched [$];
   int          watch_queue    [16][$];
@@ -475,6 +488,7 @@ module links_tb;
     message_key[message_count]   = kind == 6'h01 ? 36'(body[35:4]) : 36'(body[11:0]);
     message_first[message_count] = -1;
     message_last[message_count]  = -1;
+    message_remaining[message_count] = message.size();
     if (kind == 6'h01 || kind == 6'h02) watch_queue[n].push_back(message_count);
     if (drift_mode && (kind == 6'h01 || kind == 6'h02)) message_watched.push_back(message_count);
     message_count++;
@@ -517,8 +531,12 @@ module links_tb;
         ack_queued[n].push_back($time);
         return_ack[n] = 1'b1;
       end
-      if (drift_mode) send_return(n, 6'h02, 72'({orbit[7:0], 4'(n)}), 2);
-      else            send_return(n, 6'h02, 72'({8'(10 + n), 4'h3}), 2);
+
+      // Link 15 reports the highest level, 25. Every level and flag field
+      // follows the orbit, so that a group names its newest message.
+      if (drift_mode)   send_return(n, 6'h02, 72'({orbit[7:0], 4'(n)}), 2);
+      else if (n == 15) send_return(n, 6'h02, 72'({8'd25, orbit[3:0]}), 2);
+      else              send_return(n, 6'h02, 72'({8'(orbit % 25), 4'(orbit / 25)}), 2);
     end else if (kind == 8'h02) begin
       logic [63:0] request;
       request = {fe_message[n][1], fe_message[n][2], fe_message[n][3], fe_message[n][4],
@@ -954,6 +972,7 @@ module links_tb;
           if (tag >= 0) begin
             if (message_first[tag] < 0) message_first[tag] = frame_start;
             message_last[tag] = frame_start;
+            message_remaining[tag]--;
           end
         end
 
@@ -1128,11 +1147,110 @@ module links_tb;
     return 1'b0;
   endfunction
 
+  // Whether a message may have been lost: sent while its link was scanned
+  // or out of SYNC with zones wider than specified, at bring-up, or around
+  // a reset or a stop with traffic off
+  function automatic bit loss_excused(input int id);
+    if (message_first[id] < 0 || !blinded(message_link[id], message_first[id], message_last[id])) return 1'b0;
+    return excuse_scans || !traffic || message_first[id] < ack_loss_from;
+  endfunction
+
+  // Match a group to the oldest BUFFER messages of its link that are sent
+  // and not yet delivered. Its newest message is the first from position
+  // count on that names the group's last level and flags. A message passed
+  // over must be excused as lost. Where some of those may belong to the
+  // group, only the bounds of the highest level can be checked.
+  function automatic void deliver_group(input logic [3:0] n, input int count, input logic [7:0] highest,
+                                        input logic [11:0] newest);
+    int         candidates [$];
+    int         positions  [$];
+    int         last;
+    int         forced;
+    int         spare;
+    logic [7:0] forced_high;
+    logic [7:0] any_high;
+    logic [7:0] level;
+
+    groups_recorded++;
+    buffers_recorded += count;
+    if (count > 1) groups_merged++;
+    if (highest != newest[11:4]) groups_peaked++;
+    if (count > largest_group) largest_group = count;
+    check(count >= 1, $sformatf("link %0d group of %0d BUFFER records", n, count));
+
+    // List the candidates, oldest first
+    foreach (watch_queue[n][i]) begin
+      int id;
+      id = watch_queue[n][i];
+      if (message_kind[id] == 6'h02 && message_remaining[id] == 0) begin
+        candidates.push_back(id);
+        positions.push_back(i);
+      end
+    end
+
+    // Find the newest message of the group
+    last = -1;
+    for (int j = count - 1; j < candidates.size() && last < 0; j++)
+      if (message_key[candidates[j]] == 36'(newest)) last = j;
+    if (last < 0) begin
+      fail($sformatf("link %0d group of %0d BUFFER records, last level %0d and flags %h, highest %0d, matches no %0d BUFFER messages waiting (%0d sent in full)",
+                     n, count, newest[11:4], newest[3:0], highest, count, candidates.size()));
+      for (int j = (count < candidates.size() ? count : candidates.size()) - 1; j >= 0; j--)
+        watch_queue[n].delete(positions[j]);
+      return;
+    end
+
+    // Check the messages passed over and the highest level
+    forced      = 1;
+    forced_high = newest[11:4];
+    any_high    = newest[11:4];
+    for (int j = 0; j < last; j++) begin
+      level = message_key[candidates[j]][11:4];
+      if (level > any_high) any_high = level;
+      if (!loss_excused(candidates[j])) begin
+        forced++;
+        if (level > forced_high) forced_high = level;
+      end
+    end
+    check(forced <= count,
+          $sformatf("link %0d group of %0d BUFFER records ends at the message sent at %0t, after %0d that had to arrive",
+                    n, count, message_first[candidates[last]], forced));
+    if (last + 1 == count || forced == count)
+      check(highest == (last + 1 == count ? any_high : forced_high),
+            $sformatf("link %0d group of %0d BUFFER records with highest level %0d, expected %0d", n, count, highest,
+                      last + 1 == count ? any_high : forced_high));
+    else
+      check(highest >= forced_high && highest <= any_high,
+            $sformatf("link %0d group of %0d BUFFER records with highest level %0d, expected %0d to %0d", n, count,
+                      highest, forced_high, any_high));
+
+    // Mark the group delivered, taking the newest of the excused messages
+    spare = count - forced;
+    for (int j = last; j >= 0; j--) begin
+      int id;
+      id = candidates[j];
+      if (j == last || !loss_excused(id)) begin
+        message_delivered[id] = 1'b1;
+      end else if (spare > 0) begin
+        message_delivered[id] = 1'b1;
+        spare--;
+      end
+      watch_queue[n].delete(positions[j]);
+    end
+  endfunction
+
   // Check the record and reply outputs
+  // A reply must be handed over within REPLY_BOUND of the start of its last
+  // frame, whatever records wait, so the record output is held off now and
+  // then while one link floods its channel.
+  localparam longint REPLY_BOUND = 1_000_000;
+  bit     record_stall = 1'b0;
+  longint worst_reply = 0;
+
   always @(posedge tx_clk) begin
     if (!tx_rst) begin
       sc_rep_ready <= $urandom_range(0, 3) != 0;
-      rec_ready    <= $urandom_range(0, 3) != 0;
+      rec_ready    <= !record_stall && $urandom_range(0, 3) != 0;
       // Match each reply to its request and report the replies it skipped
       // once, so that one lost reply does not fail every later one
       if (sc_rep_valid && sc_rep_ready) begin
@@ -1144,7 +1262,12 @@ module links_tb;
         if (position < 0) begin
           fail($sformatf("reply %0d from link %0d matches no request", sc_rep_seq, sc_rep_link));
         end else begin
-          int lost;
+          int     lost;
+          longint latency;
+          latency = $time - message_last[reply_tag[sc_rep_link][position]];
+          if (latency > worst_reply) worst_reply = latency;
+          check(latency <= REPLY_BOUND, $sformatf("reply %0d from link %0d handed over %0d ps after its last frame",
+                                                  sc_rep_seq, sc_rep_link, latency));
           lost = 0;
           for (int i = 0; i < position; i++) if (!reply_excused(sc_rep_link, reply_tag[sc_rep_link][i])) lost++;
           check(lost == 0, $sformatf("%0d replies from link %0d lost before reply %0d", lost, sc_rep_link,
@@ -1178,8 +1301,7 @@ module links_tb;
           check(rec_data[3:0] == 4'(rec_link), "ACK record status wrong");
           void'(deliver(rec_link, 6'h01, 36'(rec_data[35:4])));
         end else if (rec_type == RECORD_BUFFER) begin
-          buffers_recorded++;
-          void'(deliver(rec_link, 6'h02, 36'(rec_data[11:0])));
+          deliver_group(rec_link, int'(rec_data[35:20]), rec_data[19:12], rec_data[11:0]);
         end else begin
           fail("record of unknown type");
         end
@@ -1632,6 +1754,115 @@ module links_tb;
              excused, lost, replies_excused, busy_bits_checked, quiet_cycles, blind_checked);
   endtask
 
+  // Flood one return link with BUFFER messages while requests run on it
+  // The front-end keeps one BUFFER message waiting behind the one on its
+  // line, with levels that rise and wrap, and the requests go to its link
+  // back to back, so that its framer queue fills and its space flag falls.
+  // The record output is held off for up to 5 us at a time, so that the
+  // groups grow, and every reply must still arrive within REPLY_BOUND.
+  localparam int     FLOOD_LINK = 12;
+  localparam longint FLOOD_TIME = 300_000_000;
+  localparam longint FLOOD_SETTLE = 40_000_000;
+  bit flooding = 1'b0;
+  int flood_messages = 0;
+
+  task automatic flood_run();
+    logic [31:0] value;
+    logic        error;
+    int          drops_first [16];
+    int          first_message;
+    int          requests_first;
+    int          refused_first;
+    int          replies_first;
+    int          groups_first;
+    int          merged_first;
+    int          peaked_first;
+    int          lost;
+    int          unanswered;
+    longint      flood_start;
+    longint      settled;
+
+    // Take the drop counts before the flood
+    for (int n = 0; n < 16; n++) begin
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_RECORD_DROP), '0, value, error);
+      drops_first[n] = int'(value);
+    end
+    first_message  = message_count;
+    requests_first = requests_seen[FLOOD_LINK];
+    refused_first  = requests_refused;
+    replies_first  = replies_seen;
+    groups_first   = groups_recorded;
+    merged_first   = groups_merged;
+    peaked_first   = groups_peaked;
+    flood_start    = $time;
+    flooding       = 1'b1;
+    $display("%0t link %0d floods its return channel with BUFFER messages for %0d us", $time, FLOOD_LINK,
+             FLOOD_TIME / 1_000_000);
+
+    // Run the front-end and the record stalls beside the requests
+    fork
+      while (flooding) begin
+        if (return_symbols[FLOOD_LINK].size() < 5) begin
+          send_return(FLOOD_LINK, 6'h02, 72'({8'(flood_messages * 37), 4'(flood_messages / 256)}), 2);
+          flood_messages++;
+        end
+        @(posedge tx_clk);
+      end
+      while (flooding) begin
+        record_stall = 1'b1;
+        repeat ($urandom_range(0, 1) ? $urandom_range(1, 40) : $urandom_range(40, 600)) @(posedge tx_clk);
+        record_stall = 1'b0;
+        repeat ($urandom_range(1, 100)) @(posedge tx_clk);
+      end
+    join_none
+    while ($time < flood_start + FLOOD_TIME) send_request($urandom_range(0, 31) == 0 ? -1 : FLOOD_LINK);
+    flooding     = 1'b0;
+    record_stall = 1'b0;
+
+    // Let the framer queues empty and the last replies and records arrive
+    while ($time < flood_start + FLOOD_TIME + FLOOD_SETTLE) @(posedge tx_clk);
+
+    // Check that every request was answered and no record was lost or dropped
+    settled = $time - FLOOD_SETTLE / 4;
+    lost = 0;
+    unanswered = 0;
+    for (int n = 0; n < 16; n++) begin
+      check(request_queue[n].size() == 0, $sformatf("link %0d: %0d requests never reached the front-end", n,
+                                                    request_queue[n].size()));
+      foreach (reply_tag[n][i]) begin
+        int id;
+        id = reply_tag[n][i];
+        if (id >= first_message && !(excuse_scans && message_first[id] >= 0
+                                     && blinded(n, message_first[id], message_last[id]))) unanswered++;
+      end
+      foreach (watch_queue[n][i]) begin
+        int id;
+        id = watch_queue[n][i];
+        if (message_kind[id] == 6'h02 && message_remaining[id] == 0 && message_last[id] < settled && !loss_excused(id)) begin
+          lost++;
+          fail($sformatf("link %0d BUFFER message sent from %0t to %0t is in no group", n, message_first[id],
+                         message_last[id]));
+        end
+      end
+      register_access(1'b0, REG_LINK_BASE + 12'(16 * n) + 12'(COUNT_RECORD_DROP), '0, value, error);
+      check(!error && int'(value) == drops_first[n], $sformatf("link %0d RECORD_DROP_COUNT went from %0d to %0d in the flood",
+                                                               n, drops_first[n], value));
+    end
+    check(unanswered == 0, $sformatf("%0d replies of the flood never arrived", unanswered));
+    check(flood_messages > 500 && requests_seen[FLOOD_LINK] - requests_first > 50,
+          $sformatf("the flood sent only %0d BUFFER messages and %0d requests", flood_messages,
+                    requests_seen[FLOOD_LINK] - requests_first));
+    check(requests_refused > refused_first, $sformatf("link %0d never refused a request in the flood", FLOOD_LINK));
+    check(groups_merged - merged_first > 50 && groups_peaked - peaked_first > 20,
+          $sformatf("only %0d groups of more than one BUFFER record and %0d with the highest level above the last",
+                    groups_merged - merged_first, groups_peaked - peaked_first));
+    $display("%0t flood done: %0d BUFFER messages, %0d requests on link %0d, %0d refused, %0d replies, worst reply %0d ps after its last frame, %0d groups, %0d of more than one record, %0d peaked, largest %0d, %0d BUFFER messages in no group",
+             $time, flood_messages, requests_seen[FLOOD_LINK] - requests_first, FLOOD_LINK,
+             requests_refused - refused_first, replies_seen - replies_first, worst_reply,
+             groups_recorded - groups_first, groups_merged - merged_first, groups_peaked - peaked_first,
+             largest_group, lost);
+  endtask
+
   // Traffic, errors, requests, slow drift on one link, a tx reset and a stop
   task automatic standard_run();
     logic [31:0] value;
@@ -1923,6 +2154,8 @@ module links_tb;
     register_access(1'b0, REG_LINK_BASE + 12'(COUNT_FRAME), '0, value, error);
     check(value > 1000, $sformatf("frame count %0d", value));
 
+    flood_run();
+
     // Reset the tx domain in mid-traffic and access a register right after
     $display("%0t tx reset", $time);
     traffic  = 1'b0;
@@ -1937,6 +2170,7 @@ module links_tb;
     tx_rst <= 1'b1;
     set_card_code(INTERVAL_DEFAULT);
     repeat (5) @(posedge tx_clk);
+    @(negedge tx_clk);
     tx_rst <= 1'b0;
     throttle_from = $time;
     register_access(1'b0, REG_LINK_ENABLE, '0, value, error);
@@ -1993,26 +2227,50 @@ module links_tb;
     $display("%0t %s: all return links in SYNC", $time, what);
   endtask
 
-  // Issue a slow-control request to a random link
+  // Register the space flags as the Ethernet unit does, under a copy of the
+  // tx reset that is released one cycle after it
+  // The flags are taken at the falling edge, because a process woken by a
+  // rising edge may run before or after the link block's flops in Verilator.
+  // For the same reason the requests and the release of tx_rst change at
+  // falling edges.
+  logic        request_rst = 1'b1;
+  logic [15:0] space_offered = '0;
+  logic [15:0] space_seen  = '0;
+
+  always @(negedge tx_clk) space_offered <= sc_req_space;
+
+  always @(posedge tx_clk or posedge tx_rst)
+    if (tx_rst) request_rst <= 1'b1;
+    else        request_rst <= 1'b0;
+
+  always @(posedge tx_clk or posedge request_rst)
+    if (request_rst) space_seen <= '0;
+    else             space_seen <= space_offered;
+
+  // Issue a slow-control request, to a random link unless one is given
+  // The request is valid across one rising edge, and it moves there when its
+  // link's flag, registered at the edge before, is set.
   int requests_sent = 0;
   int requests_refused = 0;
-  task automatic send_request();
+  task automatic send_request(input int link = -1);
     int n;
+    bit moved;
     logic [63:0] request;
-    n = $urandom_range(0, 15);
+    n = link < 0 ? $urandom_range(0, 15) : link;
     request = {8'(requests_sent), 8'd2, 16'($urandom), 32'($urandom)};
-    @(posedge tx_clk);
+    @(negedge tx_clk);
     sc_req_valid <= 1'b1;
     sc_req_link  <= 4'(n);
     {sc_req_seq, sc_req_op, sc_req_addr, sc_req_data} <= request;
-    @(posedge tx_clk);
-    if (sc_req_ready) begin
+    moved = !request_rst && space_seen[n];
+    @(negedge tx_clk);
+    sc_req_valid <= 1'b0;
+    if (moved) begin
       request_queue[n].push_back(request);
       requests_sent++;
     end else begin
       requests_refused++;
     end
-    sc_req_valid <= 1'b0;
   endtask
 
   initial begin
@@ -2045,6 +2303,7 @@ module links_tb;
 
     $display("%0t reset", $time);
     repeat (10) @(posedge tx_clk);
+    @(negedge tx_clk);
     tx_rst <= 1'b0;
     throttle_from = $time;
     register_access(1'b0, REG_TRACK_INTERVAL, '0, value, error);
@@ -2074,8 +2333,9 @@ module links_tb;
     if ($test$plusargs("drift")) drift_run();
     else                         standard_run();
 
-    $display("%0t %0d reports, %0d replies, %0d ACK records, %0d BUFFER records", $time,
-             reports_seen, replies_seen, acks_recorded, buffers_recorded);
+    $display("%0t %0d reports, %0d replies, worst %0d ps after its last frame, %0d ACK records, %0d BUFFER records in %0d groups, largest %0d",
+             $time, reports_seen, replies_seen, worst_reply, acks_recorded, buffers_recorded, groups_recorded,
+             largest_group);
     check(messages_held > 0 && starts_after_gap > 0,
           $sformatf("messages waited for a TRACK in %0d frames and %0d messages started right after a gap",
                     messages_held, starts_after_gap));

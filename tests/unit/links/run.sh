@@ -22,7 +22,7 @@ mkdir -p "$build"
 verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal -Wno-lint -Wno-style \
   --Mdir "$build" -o links_tb --top-module links_tb \
   -I"$rtl" "${model_files[@]}" \
-  "$rtl/link_pkg.sv" "$rtl/link_gearbox.sv" "$rtl/return_buffers.sv" \
+  "$rtl/link_pkg.sv" "$rtl/reset_sync.sv" "$rtl/link_gearbox.sv" "$rtl/return_buffers.sv" \
   "$rtl/link_framer.sv" "$rtl/return_aligner.sv" "$rtl/return_decode.sv" \
   "$rtl/busy_throttle.sv" "$rtl/upstream_framer.sv" "$rtl/ttc_links.sv" \
   "$root/tests/unit/links/links_tb.sv" > "$build/build.log" 2>&1 \
