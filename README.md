@@ -86,8 +86,10 @@ also loaded (runs/ci_time.md has earlier figures).
 ## Targets
 
 Targets are the customer's and are never eased. Each figure names the run and
-commit that produced it. The release set and the full-size runs are of commit
-4cecd43; later commits change only documents and runs/.
+commit that produced it. The full-size runs are of commit 30e22cc (the RTL of
+record). The release-set figures are of 4cecd43 unless a row names 30e22cc;
+the release set was started on 30e22cc but had not finished when these figures
+were written (see Known issues).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -96,7 +98,7 @@ commit that produced it. The release set and the full-size runs are of commit
 | latency after every reset, clock loss and image load | identical | one L through rx, tx, ctrl and repeated resets, 26 clock losses covering the 24 half-UI positions of the BX, losses of 200 ns to 20 us in RUN and in CAL, a reconfiguration and power cuts during a field load | release set, 4cecd43; runs/card_faults.md |
 | 10,000 resets and clock losses | one latency value | not met: 117 trials of the short set ran on fa07176 (before the mends of runs/card_faults.md), all passed, L 88.092 to 88.414 UI; none on 4cecd43 | runs/long_run.md |
 | triggers | every BX on all 16 links, no accepted trigger lost | met in every passing case of the CI and release sets, including full orbits (`steady-full`), return-link drift and the shortest tracking interval | release set and CI, 4cecd43 |
-| every clock met, hold too | committed seed and one of three others, all four reported | not met: tx_clk 78.6 to 88.6 MHz, eth_tx_clk 80.0 to 86.1 MHz, eth_rx_clk 108.6 to 128.6 MHz (met on seed 4 only), rx_clk 98.6 to 116.0 MHz, ctrl_clk met, no hold violation, on seeds 1 to 4 | runs/pnr-8, commit 4cecd43 |
+| every clock met, hold too | committed seed and one of three others, all four reported | not met: tx_clk 109.3 to 121.2 MHz (met on seed 4), eth_tx_clk 98.3 to 107.4 MHz, eth_rx_clk 114.5 to 124.8 MHz, rx_clk 118.1 to 121.3 MHz (met on seed 2), ctrl_clk met, no hold violation, on seeds 1 to 4; eth_tx_clk above the d5ea127 figures on every seed | runs/pnr-9, commit 30e22cc |
 | 36 LVDS pairs, 17 outputs | the board's pairs | 36 pairs; the tx phase sampler is the `onu_clk` pad's I/O cell, checked in every routed seed | runs/lvds_pairs.md; runs/pnr-8 |
 | Ethernet budget | worst case within the gigabit line, with margin | 53.8 MB/s on the wire (43.0%), margin 57% | doc/register_protocol.rst (Byte-rate limiter and Ethernet budget) |
 | limited reply bytes (R6) | within LIMIT_RATE x T + 3,076 over every window | worst excess -0.8 bytes; 9,084 to 10,934 bytes per 200 us window against 13,076, with one-request and 120-request datagrams; RX_DROP_COUNT +1,601 under the flood | `saturation`, 4cecd43 |
@@ -105,6 +107,7 @@ commit that produced it. The release set and the full-size runs are of commit
 | register access in each domain's reset and clock loss (R9c) | a timed-out access never runs later | passed: rx, tx and ctrl resets and a clock loss; accesses in them end TIMEOUT and do not run later | `access-resets`, 4cecd43 |
 | field load | a load that fails at any point leaves a card that boots; no reconfiguration without a verified image; reachable from the host | power cuts during erase and programming boot the golden image and the load can be repeated; a one-bit error is refused at verify; RECONFIGURE without verify refused; ctrl resets during programming recover; the whole load through the register protocol (PROGRAMN 999.2 us after RECONFIGURE, IMAGE_ID 0x52540001 after it); 10 release cases and 2 CI cases passed | release set and CI, 4cecd43; runs/field_load.md |
 | front-end slow control at every link start | a reply completes only its own request; no LINK_ERROR_COUNT from a front-end that follows the rules | met: every OK FE_READ returned the front-end's own value, LINK_ERROR_COUNT 0 on every link after bring-up, three tx resets and a return from holdover, one SYNC per link start at 544 and 3,564 BX | `link-start-544`, `link-start-3564`, 4cecd43 |
+| slow control while a front-end fills its return channel (E1) | every read OK within the round trip, LINK_ERROR_COUNT 0, no record dropped, at any tracking interval | met: at the default tracking interval with link 5 flooding BUFFER messages, 27 reads OK, worst round trip 6.05 us, 4,630 of 4,630 BUFFER records summarized, RECORD_DROP_COUNT and LINK_ERROR_COUNT 0; the three cases fail on 4cecd43 | `return-flood` and the release cases `return-flood-long`, `return-flood-all`; runs/card_faults.md |
 | tracking interval | default of at most 2% of the return channel | 4,096 frames by default, 1.03% (1.27% at most) | doc/specification.rst (Drift and the tracking interval) |
 | timing margin | link block and return-link unit at 160 MHz or more out of context; 10% on tx_clk and rx_clk at full size | return-link unit 188.1 to 195.0 MHz and link block 147.7 to 162.0 MHz out of context (an earlier RTL); full size not met | runs/unit_timing.md; runs/pnr-8 |
 | testbench line coverage | 90% | 95.5% (5,392 of 5,649 RTL lines) over the CI set | `make coverage`, commit 4cecd43 |
@@ -115,18 +118,22 @@ commit that produced it. The release set and the full-size runs are of commit
 
 Missed targets and failing tests:
 
-- Every clock is not met at full size. On commit 4cecd43 (runs/pnr-8) tx_clk
-  reached 78.6 to 88.6 MHz against 120.24 and eth_tx_clk 80.0 to 86.1 MHz against 125
-  on seeds 1 to 4, with no hold violation, all four seeds routed. Routing is 80 to 96% of
-  each worst path. The tx and eth_tx resets are synchronous nets with
-  thousands of loads on general routing, the Ethernet request slice's ready is
-  a combinational round trip through all 16 framers, and the downlink
-  decoder's slot-message match limits rx_clk. Three flows have now missed:
-  router1 did not finish routing in 80 minutes (runs/pnr-7), router2 alone
-  diverged, and router2 with the Ethernet floorplan routes but misses.
-  Reset trees on global or registered per-unit buffers, a registered request
-  space and a pipelined message match are RTL changes not yet made. The 10% margin on
-  tx_clk and rx_clk is not met either.
+- Every clock is not met at full size. On commit 30e22cc (runs/pnr-9)
+  tx_clk reached 109.3 to 121.2 MHz against 120.24 (met on seed 4),
+  eth_tx_clk 98.3 to 107.4 MHz against 125, eth_rx_clk 114.5 to 124.8 MHz and
+  rx_clk 118.1 to 121.3 MHz (met on seed 2), with no hold violation, all four
+  seeds routed. The worst paths are the record unit's reset copy through its
+  byte slice into the bank logic and the IP offset into the eth register
+  write enables (eth_tx_clk), the crossing's sampler check and the request and
+  record slices' ready (tx_clk), and the downlink decoder's slot-message match
+  (rx_clk). eth_rx_clk, whose logic did not change, fell on seeds 3 and 4
+  against 4cecd43 (114.5 against 119.7, 120.5 against 128.6) and rose on
+  seeds 1 and 2. Routing with `--tmg-ripup` takes about 55 minutes per seed
+  instead of about 20. Three further eth_tx changes (the register read word,
+  the link-sender full flag and the checksum term registered a cycle earlier)
+  were laid out once and lowered eth_tx_clk on seeds 1 and 4, so they are not
+  in the RTL. The 10% margin on tx_clk and rx_clk is not met either. No ECO
+  scripts or patches exist; every figure is from a full place and route.
 - The link block alone reaches 160.4 and 162.0 MHz out of context on seeds 1
   and 2 but 147.7 MHz on seed 3, below the 160 MHz aimed at (the RTL of an
   earlier commit, runs/unit_timing.md). The return-link
@@ -140,6 +147,10 @@ Missed targets and failing tests:
   2 us, so 10,000 trials need about nine hours on 15 cores. Every 499th trial
   runs at the real figures and the data-sheet lock of 15 ms and costs about 70
   minutes.
+- The release set was started on 30e22cc with 8 jobs and had not finished
+  when this README was written; the cases finished by then passed except
+  `resets-all` (below). The coverage figure and the long run are of earlier
+  commits and were not repeated on 30e22cc.
 - Two release cases fail on 4cecd43 (runs/release_set.md), both as on
   d5ea127. `resets-all` asks the resets scenario for an eth domain reset,
   which the scenario cannot make, after its rx, tx and ctrl resets passed;
@@ -166,16 +177,6 @@ Missed targets and failing tests:
 
 Findings open from the review (doc/design_review.rst):
 
-- E1: the link block hands over one record or reply of a link every 16 tx_clk
-  cycles. At long tracking intervals a front-end that sends BUFFER messages
-  back to back (7.86 M per second) fills its record buffer, and an SC_REPLY
-  can wait behind up to 512 records (68 us), longer than the 20 us link timer,
-  so its request ends TIMEOUT and the late reply counts in LINK_ERROR_COUNT.
-  Since a SYNC takes a sequence number of its own, a late reply can no longer
-  complete another request. Replies must still go ahead of records in the
-  link block; not done. A front-end that sends its records at the specified
-  rates (one ACK per heartbeat frame, buffer status when it changes) does not
-  meet it.
 - F3: only an image that fails to configure falls back to the golden image.
   An update image with a good CRC whose Ethernet does not work on the board
   loads after every reconfiguration and power cycle, and no host can reach
@@ -211,12 +212,18 @@ Deviations and weaknesses found:
   request on the line then could meet the TIMING message. Not seen, and not
   tested.
 
-- The device is fuller than planned: 36,939 LUT4, 6,066 CCU2C and 771 LUT-RAM
-  blocks pack into 58,669 logic cells (70.1% of the LFE5U-85F, commit
-  4cecd43) against the 58% of the plan, with 34,430 flip-flops and 88
-  DP16KD. About 7,700 LUT4 of
-  the growth is link-block register logic that synthesis folded away while
-  the register bus was idle. The Ethernet unit alone is about 9,600 LUT4.
+- The device is fuller than planned: 39,090 LUT4, 6,258 CCU2C and 771 LUT-RAM
+  blocks pack into 61,270 logic cells (73% of the LFE5U-85F, commit 30e22cc)
+  against the 58% of the plan, with 37,018 flip-flops and 72 DP16KD. The
+  per-link BUFFER groups and reply buffers added about 2,000 LUT4 and 2,400
+  flip-flops and freed 16 DP16KD. About 7,700 LUT4 of the growth is
+  link-block register logic that synthesis folded away while the register
+  bus was idle. The Ethernet unit alone is about 9,600 LUT4.
+- `QUEUE_LEVEL` does not count the ACK record that a link offers for
+  hand-over, as the register map says; a record stalled there reads one low.
+- The per-unit reset copies are set only by an edge of their synchronizer's
+  output, so a two-state simulation that holds a reset from time 0 leaves them
+  clear until the first clock edge. On the device the flops start set.
 - nextpnr 0.11.1 aborts routing on any DCSC, so the PLL_TX reference is
   switched by a fabric select into a DCCA, which behaves like the DCSC's
   non-glitchless mode.

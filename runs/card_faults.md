@@ -55,3 +55,23 @@ what follows. On 4cecd43 the three cases passed, and the whole release set ran w
 
 The long reset and clock-loss run was not run on the mended RTL, and the
 Murphi models were run for the link numbering only (`make model`, 26 passed).
+
+## Requests behind a flooded return channel (review row E1)
+
+A front-end that sends BUFFER messages back to back at the default tracking
+period of 4,096 frames delivers about 7.9 M records per second, more than the
+7.51 M per second at which the link block of 4cecd43 handed over the records
+and replies of one link, and its replies waited behind every record before
+them. Commit 30e22cc hands replies over apart from records and folds BUFFER
+records per link (doc/register_protocol.rst, Return-record rate). The three
+cases of the `return_flood` scenario ran on the RTL of 4cecd43 and on 30e22cc.
+
+| Case | 4cecd43 | 30e22cc |
+|---|---|---|
+| `return-flood` (link 5, 600 us, CI) | FAIL: `FE_READ datagram sent at 2633.209 us answered after 20.94 us, beyond the bound of 20.38 us` (411 us into the flood); LINK_ERROR_COUNT of link 5 reads 1 after 552 us | PASS: 27 reads OK, worst round trip 6.05 us, 4,630 of 4,630 BUFFER records summarized, RECORD_DROP_COUNT and LINK_ERROR_COUNT 0 |
+| `return-flood-long` (link 5, 2,000 us) | FAIL: round trip beyond the bound after 414 us, LINK_ERROR_COUNT after 559 us, `ended TIMEOUT 46.4 us later` after 1,002 us, RECORD_DROP_COUNT 7 after 1,677 us; 15,313 of 15,416 BUFFER records summarized, LINK_ERROR_COUNT 54 at the end | PASS |
+| `return-flood-all` (every link, 1,000 us) | FAIL: round trip 26.57 us against 24.70 us after 356 us, LINK_ERROR_COUNT on all 16 links after 468 us, TIMEOUT after 835 us | PASS |
+
+The unit testbench of the link block adds a 300 us flood on link 12 with the
+record output stalled at random; every reply is handed over within 399 ns of
+its last frame and every BUFFER message is counted in a group.
