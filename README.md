@@ -86,10 +86,10 @@ also loaded (runs/ci_time.md has earlier figures).
 ## Targets
 
 Targets are the customer's and are never eased. Each figure names the run and
-commit that produced it. The full-size runs are of commit 30e22cc (the RTL of
-record). The release-set figures are of 4cecd43 unless a row names 30e22cc;
-the release set was started on 30e22cc but had not finished when these figures
-were written (see Known issues).
+commit that produced it. The full-size runs, the release set and the coverage
+are of commit 30e22cc (the RTL of record): 64 of the 66 release cases passed,
+with L 88.100 to 88.406 UI and at most 202 ps across links, and the two that
+failed fail as on 4cecd43. Rows that name 4cecd43 were not measured again.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -110,7 +110,7 @@ were written (see Known issues).
 | slow control while a front-end fills its return channel (E1) | every read OK within the round trip, LINK_ERROR_COUNT 0, no record dropped, at any tracking interval | met: at the default tracking interval with link 5 flooding BUFFER messages, 27 reads OK, worst round trip 6.05 us, 4,630 of 4,630 BUFFER records summarized, RECORD_DROP_COUNT and LINK_ERROR_COUNT 0; the three cases fail on 4cecd43 | `return-flood` and the release cases `return-flood-long`, `return-flood-all`; runs/card_faults.md |
 | tracking interval | default of at most 2% of the return channel | 4,096 frames by default, 1.03% (1.27% at most) | doc/specification.rst (Drift and the tracking interval) |
 | timing margin | link block and return-link unit at 160 MHz or more out of context; 10% on tx_clk and rx_clk at full size | return-link unit 188.1 to 195.0 MHz and link block 147.7 to 162.0 MHz out of context (an earlier RTL); full size not met | runs/unit_timing.md; runs/pnr-8 |
-| testbench line coverage | 90% | 95.5% (5,392 of 5,649 RTL lines) over the CI set | `make coverage`, commit 4cecd43 |
+| testbench line coverage | 90% | 95.7% (5,493 of 5,740 RTL lines) over the CI set | `make coverage`, commit 30e22cc |
 | error rates | from the model | doc/error_rates.rst, all model checks pass | `ttcmodel rates --seed 1`, commit 6187143 |
 | slow-control protocol | model-checked | `make model`: 26 passed, 0 failed, with the SYNC's own sequence number and late replies | commit 6076aba |
 
@@ -147,11 +147,8 @@ Missed targets and failing tests:
   2 us, so 10,000 trials need about nine hours on 15 cores. Every 499th trial
   runs at the real figures and the data-sheet lock of 15 ms and costs about 70
   minutes.
-- The release set was started on 30e22cc with 8 jobs and had not finished
-  when this README was written; the cases finished by then passed except
-  `resets-all` (below). The coverage figure and the long run are of earlier
-  commits and were not repeated on 30e22cc.
-- Two release cases fail on 4cecd43 (runs/release_set.md), both as on
+- The long run was not repeated on 30e22cc.
+- Two release cases fail on 30e22cc, as on 4cecd43 (runs/release_set.md) and
   d5ea127. `resets-all` asks the resets scenario for an eth domain reset,
   which the scenario cannot make, after its rx, tx and ctrl resets passed;
   the eth_rx and eth_tx resets run in the CI case `ethernet` instead.

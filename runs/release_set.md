@@ -92,3 +92,15 @@ mends both (runs/card_faults.md).
 | `eth-header-cuts` | PASS | 9 s |  |
 
 L over all: 88.100 to 88.406 UI, worst spread 201.8 ps, 64 of 64 cases
+
+## Run on 30e22cc
+
+`bash tb/run.sh --set release --jobs 8` ran on commit 30e22cc (the return
+channel and reset-copy change, runs/pnr-9) beside four place-and-route runs
+and a coverage run: 64 of 66 cases passed (71 of 73 scenarios), L 88.100 to
+88.406 UI over the 65 `latency overall` lines, at most 201.8 ps across links.
+`resets-all` and `return-links-long` failed as on 4cecd43. The new cases
+`return-flood-long` (15,423 of 15,423 BUFFER records summarized, worst round
+trip 6.13 us) and `return-flood-all` (every link flooding, 576 reads OK, worst
+round trip 11.52 us, RECORD_DROP_COUNT and LINK_ERROR_COUNT 0) passed, as did
+`eth-stall`, `saturation` and `flood-link0`.
